@@ -63,7 +63,7 @@ check-memories: platform
 
 # SYNTHESIS
 $(STAMPS)/synth.hash: $(STAMPS)/platform.hash FORCE
-	@scripts/stage_hash.sh $@ $< design.json $(RTL_FILES) $(SDC_FILES) \
+	@scripts/stage_hash.sh $@ $< design.json $(RTL_FILES) $(SDC_FILES) flow/synth_keep.tcl \
 	  flow/config.mk@DESIGN flow/config.mk@SYNTHESIS -- '$(SYNTH_DONT_USE)'
 
 $(STAMPS)/synth.done: $(STAMPS)/synth.hash $(STAMPS)/platform.done FORCE

@@ -31,6 +31,8 @@ export CORNER = WC
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
+# Registers keep their own flip-flops and names (see the hook).
+export SYNTH_CANONICALIZE_TCL = $(SF_ROOT)/flow/synth_keep.tcl
 
 # FLOORPLAN
 # Core aspect ratio is height over width, 1 to 1.4.
