@@ -6,18 +6,29 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Rails on M1 and M2 feed a sparse M5 and M6 mesh. M7 straps only join M6 to
-# the M8 and M9 mesh, whose M9 straps are the block's supply pins. The strap
-# pitches are first values, to be set from the static drop map.
+# Rails on M1 and M2 feed an M5 and M6 mesh. M7 straps join M6 to the M8 and
+# M9 mesh, whose M9 straps are the block's supply pins.
+#
+# Pitches come from the static drop map (sign-off's solver and resistances,
+# the workload's power with 3 mW on every macro, sources on the M9 straps),
+# solved on the routed database of the first full run with the grid rebuilt
+# (run record "Power grid from the drop map"):
+#   first grid: M5/M6 at 10.8 um, M7 and M8/M9 at 21.6 um, 2 um macro halo: 3.98% VDD
+#   M8/M9 at 10.8 um: 3.10%;  M7 at 10.8 um: 2.81%;  M5/M6 at 5.4 um: 2.19%
+#   M5/M6 at 5.4 and M8/M9 at 10.8 um: 1.72%, its worst point on the first
+#   row above a macro, whose rail the 2 um macro halo had cut off the M5 mesh
+#   the same with a 1 um halo: 1.15% VDD, 1.10% VSS (this grid)
+# M7 stays at 21.6 um to leave its tracks to signals (at 10.8 um it would
+# take the drop to 0.63%).
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 1.5
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.5
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.5
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 6.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 6.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 6.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 6.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -34,7 +45,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # M5 straps over each macro land on its M4 supply rails. They keep 1.5 um
 # away from both side edges, so the router can still reach the M4 pins
 # whichever way the macro faces.
-set macro_halo {2.0 2.0 2.0 2.0}
+set macro_halo {1.0 1.0 1.0 1.0}
 define_pdn_grid -name arrays -macro -cells fakeram_256x64 -voltage_domains CORE \
   -halo $macro_halo -grid_over_boundary
 
