@@ -157,6 +157,18 @@ foreach inst [dict get $flops cfg_clk] {
 }
 dict set chains $cfg_chain [chain_order [up_and_down $cfg_flops] $second_stage $followers]
 
+# Buffer for a scan port, placed at the port's pin; detailed placement
+# legalizes it.
+proc port_buffer {name bterm} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set inst [odb::dbInst_create $block $master $name]
+  set box [$bterm getBBox]
+  $inst setLocation [$box xMin] [$box yMin]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
 # STITCHING
 foreach chain [lsort -integer [dict keys $chains]] {
   set members [dict get $chains $chain]
@@ -172,7 +184,14 @@ foreach chain [lsort -integer [dict keys $chains]] {
     $scan_in connect $in_net
   }
 
-  set previous $in_net
+  # Each scan port meets one buffer of its own, placed at the pin, so that
+  # no port drives or is driven by logic directly.
+  set in_buffer [port_buffer "scan_in_buffer_$chain" $scan_in]
+  set chain_net [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  [$in_buffer findITerm A] connect $in_net
+  [$in_buffer findITerm Y] connect $chain_net
+
+  set previous $chain_net
   foreach inst $members {
     set si [$inst findITerm SI]
     $si disconnect
@@ -181,9 +200,14 @@ foreach chain [lsort -integer [dict keys $chains]] {
   }
 
   # scan_out comes from a tie cell in the netlist: move the port to the end
-  # of the chain.
+  # of the chain, behind a buffer, since the last flop's output also feeds
+  # logic.
   $scan_out disconnect
-  $scan_out connect $previous
+  set out_buffer [port_buffer "scan_out_buffer_$chain" $scan_out]
+  set out_net [odb::dbNet_create $block "scan_out_buffered_$chain"]
+  [$out_buffer findITerm A] connect $previous
+  [$out_buffer findITerm Y] connect $out_net
+  $scan_out connect $out_net
   utl::info FLW 934 "Scan chain $chain: [llength $members] flops."
 }
 
