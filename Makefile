@@ -39,7 +39,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: all platform check-memories synth floorplan place early check-floorplan  ci model xcheck \
         run-synth run-floorplan run-place synth-ways place-report image cts route final gds views signoff \
-        run-cts run-route run-final clock-report scan-shift routed-image \
+        run-cts run-route run-eco eco run-final clock-report scan-shift routed-image \
         clean FORCE
 
 all: place
@@ -208,16 +208,33 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done FORCE
 run-route:
 	$(ORFS) clean_route
 	$(ORFS) do-route
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_drt.odb
 
 route: $(STAMPS)/route.done
+
+# ECO
+# Slew and hold misses left on the routed database are mended in place. The
+# stage starts again from the detailed router's database each time.
+$(STAMPS)/eco.hash: $(STAMPS)/route.hash FORCE
+	@scripts/stage_hash.sh $@ $< flow/eco.tcl
+
+$(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done FORCE
+	@cmp -s $< $@ || { $(MAKE) --no-print-directory run-eco && cp $< $@; }
+
+run-eco:
+	$(ORFS) RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco run
+	@grep -E "FLW-098[123]" $(LOGS)/5_4_eco.log
+	@grep -qE "FLW-0982|eco after" $(LOGS)/5_4_eco.log || { echo "eco: the stage did not finish"; exit 1; }
+
+eco: $(STAMPS)/eco.done
 
 # FINISH AND GDS
 FINAL_HOOKS := flow/final_layers.tcl
 
-$(STAMPS)/final.hash: $(STAMPS)/route.hash FORCE
+$(STAMPS)/final.hash: $(STAMPS)/eco.hash FORCE
 	@scripts/stage_hash.sh $@ $< $(FINAL_HOOKS) flow/config.mk@FINISH
 
-$(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/route.done FORCE
+$(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/eco.done FORCE
 	@cmp -s $< $@ || { $(MAKE) --no-print-directory run-final && cp $< $@; }
 
 run-final:
@@ -235,7 +252,8 @@ scan-shift: final
 	SCAN_NETLIST=$(RESULTS)/6_final.v SCAN_CHAINS=$(REPORTS)/scan_chains.txt sh scripts/scan_shift.sh
 
 routed-image: final
-	$(PYTHON_EXE) scripts/routed_image.py $(RESULTS)/6_final.gds runs/sf_slice_routed.png
+	$(PYTHON_EXE) scripts/routed_image.py $(RESULTS)/6_final.gds runs/sf_slice_routed.png \
+	  $(PLATFORM_COPY)/lef/fakeram_256x64.lef
 
 SIGNOFF_ARGS ?=
 
@@ -252,16 +270,27 @@ signoff: final
 # VIEWS
 # Each timing view is written in a session of its own, because with both
 # corners loaded the fast view gets the slow clock-to-output.
-VIEWS := build/flow/views
+VIEWS := $(FLOW_WORK)/views
+VIEWS_WORK := $(FLOW_WORK)/views_work
 
 views: final
-	@mkdir -p $(VIEWS)
-	$(ORFS) CORNERS=slow do-generate_abstract
-	$(ORFS) CORNERS=fast do-generate_abstract
-	cp $(RESULTS)/sf_slice_slow.lib $(RESULTS)/sf_slice_fast.lib $(RESULTS)/sf_slice.lef \
-	  $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(VIEWS)/
-	cp constraints/sf_slice_*.sdc $(VIEWS)/
-	@ls $(VIEWS)
+	rm -rf $(VIEWS) $(VIEWS_WORK)
+	@mkdir -p $(VIEWS)/constraints $(LOGS)
+	SF_DB=$(RESULTS)/6_final.odb SF_SPEF=$(RESULTS)/6_final.spef SF_CORNER=slow \
+	  SF_LIB=$(VIEWS)/sf_slice_slow.lib SF_LEF=$(VIEWS)/sf_slice.lef SF_WORK=$(VIEWS_WORK)/slow \
+	  $(OPENROAD) -no_init -exit scripts/views.tcl > $(LOGS)/views_slow.log 2>&1 \
+	  || { tail -30 $(LOGS)/views_slow.log; exit 1; }
+	SF_DB=$(RESULTS)/6_final.odb SF_SPEF=$(RESULTS)/6_final.spef SF_CORNER=fast \
+	  SF_LIB=$(VIEWS)/sf_slice_fast.lib SF_WORK=$(VIEWS_WORK)/fast \
+	  $(OPENROAD) -no_init -exit scripts/views.tcl > $(LOGS)/views_fast.log 2>&1 \
+	  || { tail -30 $(LOGS)/views_fast.log; exit 1; }
+	@grep -h "^views: " $(LOGS)/views_slow.log $(LOGS)/views_fast.log
+	cp $(RESULTS)/6_final.gds $(VIEWS)/sf_slice.gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/sf_slice.v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/sf_slice.spef
+	cp constraints/sf_slice_func.sdc constraints/sf_slice_shift.sdc constraints/sf_slice_environment.sdc \
+	  constraints/sf_slice_async.sdc $(VIEWS)/constraints/
+	SF_VIEWS=$(VIEWS) $(OPENROAD) -no_init -exit scripts/views_check.tcl
 
 clean:
 	rm -rf $(FLOW_WORK) $(PLATFORM_COPY)
