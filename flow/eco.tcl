@@ -1,0 +1,122 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route_drt.odb 5_route.sdc
+set ::clock_tree_built 1
+source $::env(SF_FLOW_SDC)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# LIMITS
+# The specification allows 320 ps of transition. The ECO works to 300 ps and
+# to 10 ps of hold, because sign-off extracts with its own rules.
+set slew_limit 300
+set hold_margin 10
+set_max_transition $slew_limit [current_design]
+
+# PARASITICS
+# One extraction, read for each corner on its own.
+define_process_corner -ext_model_index 0 X
+proc read_routed_parasitics {spef} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+set spef $::env(RESULTS_DIR)/5_eco.spef
+read_routed_parasitics $spef
+
+proc eco_report {label} {
+  set slew_pins [sta::max_slew_violation_count]
+  set hold [sta::worst_slack_cmd min]
+  set setup [sta::worst_slack_cmd max]
+  utl::info FLW 981 [format "eco %s: %d pins over the slew limit, worst hold %.1f ps, worst setup %.1f ps" \
+    $label $slew_pins [expr {$hold * 1e12}] [expr {$setup * 1e12}]]
+  return [list $slew_pins [expr {$hold * 1e12}]]
+}
+
+lassign [eco_report before] slew_pins hold_slack
+report_check_types -max_slew -violators
+if {$slew_pins == 0 && $hold_slack >= $hold_margin} {
+  utl::info FLW 982 "eco: nothing to mend, the routed database is passed on unchanged"
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  exit
+}
+
+# NET SIGNATURES
+# A net is rerouted when its pins or their cells' places change.
+proc net_signatures {} {
+  set signatures [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+# REPAIR
+remove_fillers
+set before [net_signatures]
+set kept {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend kept $inst
+  }
+}
+
+global_route -start_incremental
+set masters [dict create]
+foreach inst $kept {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+repair_design -slew_margin 0 -cap_margin 0
+repair_timing -hold -hold_margin [expr {$hold_margin * 1e-12}] -skip_pin_swap
+
+# Only new and resized cells move.
+foreach inst $kept {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+detailed_placement
+foreach inst $kept {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+set after [net_signatures]
+set touched 0
+dict for {name pins} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr touched
+  }
+}
+utl::info FLW 983 "eco: $touched nets rerouted"
+global_route -end_incremental
+
+# ROUTING
+set_thread_count $::env(NUM_CORES)
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+read_routed_parasitics $spef
+eco_report after
+report_check_types -max_slew -violators
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
