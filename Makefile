@@ -37,7 +37,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   'DONT_USE_CELLS=$(DONT_USE)' \
   'FILL_CELLS=$(FILL)'
 
-.PHONY: all platform check-memories synth floorplan place early check-floorplan  ci model xcheck \
+.PHONY: all platform check-memories synth floorplan place early check-floorplan  ci model xcheck mutant-equivalence \
         run-synth run-floorplan run-place synth-ways place-report image cts route final gds views signoff \
         run-cts run-route run-eco eco run-final clock-report scan-shift routed-image \
         clean FORCE
@@ -161,6 +161,7 @@ check-floorplan: place
 ci:
 	$(SIGNOFF) run signoff/sf_slice.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/sf_slice.ci
 	$(MAKE) xcheck
+	$(MAKE) mutant-equivalence
 	$(MAKE) check-memories
 	$(MAKE) place
 	$(MAKE) check-memories
@@ -172,6 +173,10 @@ model:
 
 xcheck:
 	sh checks/xcheck.sh
+
+# The one mutant that the bench cannot kill is proved equal to the RTL.
+mutant-equivalence:
+	sh checks/mutant_equivalence.sh
 
 # CLOCK TREE
 CTS_HOOKS := flow/clock_prepare.tcl flow/clock_finish.tcl $(SDC_FILES)
@@ -264,6 +269,7 @@ signoff: final
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_DB=$(RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
+	$(MAKE) --no-print-directory mutant-equivalence || status=1; \
 	$(MAKE) --no-print-directory routed-image || status=1; \
 	exit $$status
 
