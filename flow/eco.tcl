@@ -6,11 +6,14 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # LIMITS
-# The specification allows 320 ps of transition. The ECO works to 300 ps and
-# to 10 ps of hold, because sign-off extracts with its own rules.
+# The specification allows 320 ps of transition. The ECO starts when a pin
+# is over 310 ps or hold is under 10 ps, and then repairs slew to 300 ps.
+# Its detailed routing takes about as long as the first, so small margins
+# would cost a reroute for nothing.
+set slew_trigger 310
 set slew_limit 300
 set hold_margin 10
-set_max_transition $slew_limit [current_design]
+set_max_transition $slew_trigger [current_design]
 
 # PARASITICS
 # One extraction, read for each corner on its own.
@@ -61,6 +64,7 @@ proc net_signatures {} {
 }
 
 # REPAIR
+set_max_transition $slew_limit [current_design]
 remove_fillers
 set before [net_signatures]
 set kept {}
@@ -71,12 +75,15 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Repair works from the global routes, with a margin, because it cannot
+# update extracted parasitics for the cells it adds (EST-0027).
 global_route -start_incremental
+estimate_parasitics -global_routing
 set masters [dict create]
 foreach inst $kept {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-repair_design -slew_margin 0 -cap_margin 0
+repair_design -slew_margin 10 -cap_margin 0
 repair_timing -hold -hold_margin [expr {$hold_margin * 1e-12}] -skip_pin_swap
 
 # Only new and resized cells move.
