@@ -11,29 +11,36 @@ to place, clock, power and time the block.
 Views
 -----
 
-``make views`` writes the hand-off views under ``build/views/`` from the routed
-database:
+``make views`` writes the hand-off views under ``build/flow/views/`` from the
+routed database, and checks that each is there, names ``sf_slice`` and, for the
+timing models, has clock-to-output, setup and hold arcs from ``clk``:
 
-=====================  ============================================================
-View                   Use
-=====================  ============================================================
-``sf_slice.gds``       layout, with the macros' and cells' layouts merged
-``sf_slice.lef``       abstract for placement and routing at the top
-``sf_slice_*.lib``     timing model, one file per corner, each written alone
-``sf_slice.v``         final netlist with scan stitched
-``sf_slice_*.spef``    parasitics per corner
-``sf_slice.sdc``       the block's functional constraints
-=====================  ============================================================
+=============================  ============================================================
+View                           Use
+=============================  ============================================================
+``sf_slice.gds``               layout, with the macros' and cells' layouts merged
+``sf_slice.lef``               abstract for placement and routing at the top
+``sf_slice_slow.lib``          timing model at SS (slow libraries and the macro's view)
+``sf_slice_fast.lib``          timing model at FF
+``sf_slice.v``                 final netlist with scan stitched
+``sf_slice.spef``              parasitics extracted by the flow (one set of rules)
+``constraints/*.sdc``          the block's constraints for ``func`` and ``shift``
+=============================  ============================================================
 
-The timing views are written from an SDC without a driving cell on the clock
-port, one corner per session, so that the fast view keeps fast clock-to-output
-delays and hold at the top is not hidden.
+The timing models are written in the ``func`` mode, so ``scan_en`` has no arcs.
+Each corner is written in a session of its own with only its libraries loaded,
+because with both loaded the fast model took the slow clock-to-output, which
+hides hold misses at the top. The SDC used for the models has no driving cell,
+which would otherwise add its delay to every arc. Both effects were measured on
+the routed database of the first sign-off run: 468 ps against 283 ps of fast
+clock-to-output at ``rsp_valid``, and 17 ps at the slow corner. The SDC files source ``/opt/signoff/sdc.tcl`` for
+``at_mean_arrival``, which comes with the ``signoff`` command.
 
 Placement and pins
 ------------------
 
-- The block is a landscape rectangle, 1.4:1. Its outline is fixed at RTL freeze
-  and given in the run records.
+- The block is a landscape rectangle: a die of 197.127 x 141.893 um around a core
+  of 193.050 x 137.700 um (1.40:1), fixed at RTL freeze.
 - ``req_*`` enter on the south half of the east edge and ``rsp_*`` and
   ``slice_id`` on its north half, facing the home node. ``binv_*`` are on the
   north edge east of the bank 1 macro row, ``cfg_*`` in the centre of the west

@@ -35,6 +35,17 @@ The issue-stage rework that followed (line flags a cycle ahead, bank 1's
 decisions in parallel) brought ten ways to 55,650 cells (49,947 without buffers
 and ties, 7,201 flops, 6,942 um2), still nearest 47,000 at ten ways.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at ``WAYS`` = 10, as last changed in commit 0a6becb. Since
+synthesis keeps every RTL register as a flip-flop of its own (no merging of
+equal registers across way pairs), the freeze netlist has 56,681 cells, 51,624
+without buffers and ties, 7,701 flops, 7,100 um2 of cells and 7,022 um2 of
+macros. At 53% utilization and 1.4:1 it gives a core of 193.050 x 137.700 um
+(26,583 um2) and a die of 197.127 x 141.893 um (27,971 um2). A later RTL change
+needs a reason from a report, a review or a failing test.
+
 - Line address bits 1:0 select the slice, bit 2 the bank, bits 10:3 the row and
   bits 33:11 are the tag.
 - An entry is tag[22:0], presence[26:23] and unique[27], 28 bits. It is live when
@@ -279,11 +290,12 @@ Floorplan
 ---------
 
 The plan estimated the standard cells at about 5,200 um2 (47,000 cells at 0.11
-um2) and twelve macros at 8,427 um2. At ten ways the flow's synthesis gives
-6,696 um2 of cells and the macros take 7,022 um2 (10 x 16.72 x 42.0). Scan flops
-and placement repair add about 12%, so at 53% utilization the core is about
-27,900 um2, roughly 198 x 141 um at 1.4:1, landscape. The outline is fixed at
-RTL freeze from the freeze netlist.
+um2) and twelve macros at 8,427 um2. The flow sets the core at 53% of the
+synthesized netlist's area, scan and repair not counted. On the freeze netlist
+(7,100 um2 of cells and 7,022 um2 of macros, 10 x 16.72 x 42.0) that is a core
+of 193.050 x 137.700 um (26,583 um2, 1.40:1, landscape) in a die of 197.127 x
+141.893 um with 2 um margins. Scan flops and repair bring it to 55.3% after
+placement (floorplan check of the freeze netlist).
 
 - Bank 0's macros stand in a row on the south core edge and bank 1's on the north
   edge: two back-to-back pairs (R0 with its pins west beside MY with its pins
@@ -305,9 +317,11 @@ RTL freeze from the freeze netlist.
   ``cfg_*`` in the west edge's centre band, ``clk`` and ``rst_n`` in the
   southwest channel, ``scan_*`` on the south edge east of the bank 0 row.
 - Signals use M1 to M7. Rails are on M1 and M2, M5 straps over the macros land
-  their M4 supply pins, and a sparse M5 and M6 mesh carries the rails to an M8
-  and M9 mesh with the block's supply pins on M9. The limit is 2% static drop per
-  rail with 3 mW on every macro.
+  their M4 supply pins, and an M5 and M6 mesh at 5.4 um carries the rails to M7
+  straps at 21.6 um and an M8 and M9 mesh at 10.8 um, with the block's supply
+  pins on M9. The grid keeps 1 um off the macros. The limit is 2% static drop
+  per rail with 3 mW on every macro. The pitches were set from the drop map
+  (run record "Power grid from the drop map").
 
 Clocking
 --------
@@ -443,8 +457,5 @@ Known weaknesses
   takes none, and the bench's ``test=reset_clk`` run did not show it.
 - The Hsiao code miscorrects about half of all triple-bit errors. Only single
   and double errors are specified.
-- Synthesis merged the write-enable flops of pairs with equal logic, so one flop
-  in a channel drives a macro further along its row. It had 720 ps of slack at
-  placement.
 - The bench's rate figure moves by about 0.005 between seeds, and by a similar
   amount between functionally identical builds of the same seed.

@@ -1,19 +1,18 @@
 Power grid from the drop map
 ============================
 
-The sign-off run of 0a6becb failed static IR drop with the first grid (M5 and
-M6 straps at 10.8 um, M7, M8 and M9 at 21.6 um, a 2 um halo around each macro
-in the grid):
+Both sign-off runs so far failed static IR drop with the first grid (M5 and M6
+straps at 10.8 um, M7, M8 and M9 at 21.6 um, a 2 um halo around each macro in
+the grid). The run of 0a6becb gave::
 
-::
-
-   fail drop/VDD: 3.93% (27.5 mV) ...
-   fail drop/VSS: 3.32% (23.2 mV) ...
+   fail drop/VDD: 3.9316 % (at most 2), 27.5 mV at hold10074 (47.763, 116.37)
+   fail drop/VSS: 3.315 % (at most 2), 23.2 mV at hold10049 (47.763, 116.64)
 
 Method
 ------
 
-We took the routed database of that run, ripped up its grid (``pdngen
+We took the routed database of the first sign-off run (3.98% VDD and 3.35% VSS
+there), ripped up its grid (``pdngen
 -ripup``), built each candidate grid in its place and solved it with the same
 script, resistances, instance powers (the workload, 3 mW on every macro) and
 sources (the M9 supply straps) that the sign-off's ir check had written for the
@@ -30,7 +29,7 @@ Results
 =====================================================================  =========  =========
 Grid                                                                   VDD        VSS
 =====================================================================  =========  =========
-first grid                                                             3.98%      3.32% [1]_
+first grid                                                             3.98%      3.35% [1]_
 M8 and M9 at 10.8 um                                                   3.10%
 M7 at 10.8 um                                                          2.81%
 M5 and M6 at 5.4 um                                                    2.19%
@@ -43,8 +42,8 @@ M5 and M6 at 5.4 um, M8 and M9 at 10.8 um, 1 um macro halo (chosen)    1.15%    
 the same, with M7 at 10.8 um                                           0.63%
 =====================================================================  =========  =========
 
-.. [1] from the sign-off run itself; this method gave 3.98% VDD for the first
-   grid against the run's 3.93%.
+.. [1] VSS from the sign-off run itself. This method gave the run's own VDD
+   figure, 3.98%, for the first grid.
 
 With the denser M5 and M6 mesh the worst point of the remaining 1.72% sat on
 the first row above a south macro (12 mV, against 1 mV one row higher). The 2
