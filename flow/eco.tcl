@@ -75,14 +75,94 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Repair works from the global routes, with a margin, because it cannot
-# update extracted parasitics for the cells it adds (EST-0027).
-global_route -start_incremental
-estimate_parasitics -global_routing
 set masters [dict create]
 foreach inst $kept {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+
+# DRIVER SIZING
+# The drivers of pins over the limit are sized up one step at a time while
+# the extracted parasitics still hold, up to three rounds.
+proc slew_violator_drivers {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set drivers [dict create]
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$pin eq ""} {
+      utl::warn FLW 985 "eco: pin $name not found"
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+      set inst [get_cells -of_objects $driver]
+      dict set drivers [get_name $inst] $inst
+    }
+  }
+  return [dict values $drivers]
+}
+
+# Sizes of a cell differ only in the drive part of the name (BUFx2, BUFx4).
+proc next_size {master} {
+  if {![regexp {^(.+?)x(p?[0-9]+(p[0-9]+)?f?)_ASAP7_75t_([A-Z]+)$} $master -> function - - flavour]} {
+    return ""
+  }
+  set area [get_property [lindex [get_lib_cells */$master] 0] area]
+  set best ""
+  set best_area 0
+  foreach candidate [get_lib_cells -quiet */${function}x*_ASAP7_75t_$flavour] {
+    set name [get_name $candidate]
+    if {![regexp {^(.+?)x(p?[0-9]+(p[0-9]+)?f?)_ASAP7} $name -> candidate_function] \
+        || $candidate_function ne $function || [dont_use_cell $name]} {
+      continue
+    }
+    set candidate_area [get_property $candidate area]
+    if {$candidate_area > $area && ($best eq "" || $candidate_area < $best_area)} {
+      set best $name
+      set best_area $candidate_area
+    }
+  }
+  return $best
+}
+
+# Scan flops are barred from synthesis and repair, not from sizing here.
+proc dont_use_cell {name} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {$pattern eq "SDF*"} {
+      continue
+    }
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+for {set round 0} {$round < 3} {incr round} {
+  set resized 0
+  foreach inst [slew_violator_drivers] {
+    set bigger [next_size [get_property $inst ref_name]]
+    if {$bigger ne ""} {
+      replace_cell $inst $bigger
+      incr resized
+    }
+  }
+  utl::info FLW 984 "eco: sizing round $round, $resized drivers sized up"
+  if {$resized == 0} {
+    break
+  }
+}
+
+# Repair then works from the global routes, with a margin, because it
+# cannot update extracted parasitics for the cells it adds (EST-0027).
+global_route -start_incremental
+estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 0
 repair_timing -hold -hold_margin [expr {$hold_margin * 1e-12}] -skip_pin_swap
 
