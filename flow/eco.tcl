@@ -159,12 +159,17 @@ for {set round 0} {$round < 3} {incr round} {
   }
 }
 
-# Repair then works from the global routes, with a margin, because it
-# cannot update extracted parasitics for the cells it adds (EST-0027).
+# HOLD
+# Hold is mended on the extracted parasitics too. Global-route estimates
+# showed no miss where extraction gave -1.2 ps.
+repair_timing -hold -hold_margin [expr {$hold_margin * 1e-12}] -skip_pin_swap
+
+# The rest of the slew repair works from the global routes, with a margin,
+# because it cannot update extracted parasitics for the cells it adds
+# (EST-0027).
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 0
-repair_timing -hold -hold_margin [expr {$hold_margin * 1e-12}] -skip_pin_swap
 
 # Only new and resized cells move.
 foreach inst $kept {
