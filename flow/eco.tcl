@@ -80,6 +80,11 @@ foreach inst $kept {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# The global router follows every edit from here on. The extracted
+# parasitics stay in force for timing, because repair from global-route
+# estimates saw 5 of 41 slew misses and none of the hold misses in trials.
+global_route -start_incremental
+
 # DRIVER SIZING
 # The drivers of pins over the limit are sized up one step at a time while
 # the extracted parasitics still hold, up to three rounds.
@@ -160,16 +165,7 @@ for {set round 0} {$round < 3} {incr round} {
 }
 
 # HOLD
-# Hold is mended on the extracted parasitics too. Global-route estimates
-# showed no miss where extraction gave -1.2 ps.
 repair_timing -hold -hold_margin [expr {$hold_margin * 1e-12}] -skip_pin_swap
-
-# The rest of the slew repair works from the global routes, with a margin,
-# because it cannot update extracted parasitics for the cells it adds
-# (EST-0027).
-global_route -start_incremental
-estimate_parasitics -global_routing
-repair_design -slew_margin 10 -cap_margin 0
 
 # Only new and resized cells move.
 foreach inst $kept {
