@@ -45,28 +45,9 @@ if {$slew_pins == 0 && $hold_slack >= $hold_margin} {
   exit
 }
 
-# NET SIGNATURES
-# A net is rerouted when its pins or their cells' places change.
-proc net_signatures {} {
-  set signatures [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]]
-    }
-    dict set signatures [$net getName] [lsort $pins]
-  }
-  return $signatures
-}
-
 # REPAIR
 set_max_transition $slew_limit [current_design]
 remove_fillers
-set before [net_signatures]
 set kept {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -182,19 +163,20 @@ foreach inst $kept {
 }
 check_placement -verbose
 
-set after [net_signatures]
-set touched 0
-dict for {name pins} $after {
-  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-    set net [$block findNet $name]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    incr touched
+# Every signal wire is routed again from the guides. Kept wires beside new
+# guides gave the detailed router 2.3 million markers in its first pass.
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
   }
 }
-utl::info FLW 983 "eco: $touched nets rerouted"
+utl::info FLW 983 "eco: $destroyed nets to route again"
 global_route -end_incremental
 
 # ROUTING
