@@ -41,7 +41,7 @@ lassign [eco_report before] slew_pins hold_slack
 report_check_types -max_slew -violators
 if {$slew_pins == 0 && $hold_slack >= $hold_margin} {
   utl::info FLW 982 "eco: nothing to mend, the routed database is passed on unchanged"
-  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  file copy -force $::env(RESULTS_DIR)/5_route_drt.odb $::env(RESULTS_DIR)/5_route.odb
   exit
 }
 
@@ -186,7 +186,8 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 \
 filler_placement $::env(FILL_CELLS)
 global_connect
 
+# Extraction drops the router's patches, so the database is written first.
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 read_routed_parasitics $spef
 eco_report after
 report_check_types -max_slew -violators
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
