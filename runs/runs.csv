@@ -14,3 +14,10 @@ fix_3f50dfd_cts,4_cts,10.6,0.0,15.0,0,,,not routed,26065,,,SLVT BUFx12 tree and 
 fix_3f50dfd_grt,5_1_grt,10.9,0.0,15.0,0,,,not routed,26065,,,global route overflow 0 at 20.4% usage; slack after repair with 10 and 15 ps margins; 134 more hold buffers
 first_signoff,6_final,-0.7,-1.0,met,2,,,0 judged (20461 stock-rule markers),26065,,,make signoff from a clean clone of f1b8f3c on the earlier routed database; netlist from an uncommitted RTL (rtl check fails); IR drop 3.98% VDD and 3.35% VSS; 9 slew pins; 5 unbuffered scan ports
 signoff_0a6becb,6_final,met,0.0,met,0,,,0 judged (stock-rule markers aside),26100,,,make signoff from a clean clone of 0a6becb; slack passes in both modes at every corner; IR drop 3.93% VDD and 3.32% VSS; 12 slew pins; 6 unbuffered scan ports; rtl comparison fails on merged registers
+freeze_place,3_place,3.0,0.0,20.9,0,0.0999,0.58,not routed,26583,,55.3,freeze netlist (every RTL register kept); grid from the drop map; scan ports buffered; flow slew target 280 ps
+freeze_cts,4_cts,,,,,,,not routed,26583,,,insertion 316.9 ps and skew 57.4 ps estimated from placement; SLVT 1.7%; 3974 hold buffers
+freeze_grt,5_1_grt,9.5,,,0,,,not routed,26583,,,global route overflow 0 at 21.0% usage; slack after repair with 10 and 15 ps margins; 191 more hold buffers
+freeze_route,5_2_route,,,,,,,0 (router),26583,,,detailed route 48.4 min on eight threads; 14911 markers after the first pass
+freeze_trial_signoff,6_final,3.0,0.0,-0.8,1,,,0 judged (31786 stock-rule markers),26583,8099.5,57.3,ECO skipped by hand; hold misses at FF by 0.8 ps (scan_in[1] to a chain's first flop); IR drop 1.07% VDD and 1.03% VSS; every other check passes
+freeze_eco_patchless,6_final,,,,,,,7878+ routing markers,26583,,,ECO database written after extraction dropped the router's patches; routing drc and lvs fail; run stopped before faults
+freeze_signoff,6_final,0.7,0.0,6.7,0,,,0 judged (31568 stock-rule markers),26583,8099.6,57.3,make signoff of f2968ef with the ECO (one hold buffer; every signal net routed again); SIGNOFF PASS with 28 checks passed; IR drop 1.07% VDD and 1.02% VSS

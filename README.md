@@ -8,41 +8,45 @@ when the power controller turns it off. It is built for ASAP7 at 900 MHz on ten
 `fakeram_256x64` macros (two ways a word), after the 256x128 macro of the first
 plan was withdrawn.
 
-![placed layout](runs/sf_slice_placed.png)
+![routed layout](runs/sf_slice_routed.png)
 
-**Status: not signed off.** A `make signoff` run of commit 0a6becb from a clean
-clone (run record "Sign-off run of 0a6becb") met setup and hold in both modes at
-every corner and passed 25 checks, DRC and LVS among them. It failed on static
-IR drop (3.93% against 2%), pins over the slew limit, six scan ports without a
-buffer, and the rtl comparison, which loses its way on registers that synthesis
-merged. Those items stand in `signoff/pending` with their figures.
+**Status: signed off.** `signoff run` gave SIGNOFF PASS with 28 checks passed
+(lock, frozen, antenna, rebuilt, levels and record not applicable), and every
+one of the project's own scripts passed. The lock, which a clone outside the
+project's own folder cannot see, was compared in a run of its own and passed.
+The RTL is frozen at WAYS = 10 (RTL as of commit 0a6becb).
+
+The figures below come from the `make signoff` run of commit f2968ef in a fresh
+clone that started with an empty build folder (run record "Sign-off run of the
+freeze netlist"): synthesis to GDS, the ECO stage, the full `signoff` run in
+both modes at the slow, typical and fast corners, and the project's own
+scripts. The ECO stage was run again from the routed database each time its
+script changed; the stages before it ran once.
 
 ## Targets and results
 
-Figures are from commit 0a6becb, run from a clean clone: the bench, and
-`make signoff` (synthesis, placement, clock tree, routing and the full
-`signoff` run). Placed timing is at the slow corner with ideal clocks; routed
-timing is extracted. The macro has a typical timing view only, so every figure
-through it is an estimate.
+Routed timing is extracted. The macro has a typical timing view only, so every
+figure through it is an estimate.
 
 | Target (requirements) | Limit | Measured | Source |
 |---|---|---|---|
-| Clock | 900 MHz at SS, 0.63 V, 100 C | routed: setup and hold met in both modes at every corner; placed WNS +17.6 ps | `signoff` slack, 42 of 42 items |
+| Clock | 900 MHz at SS, 0.63 V, 100 C | setup and hold met in both modes at every corner: worst setup +0.7 ps (func, SS), worst hold +6.7 ps (FF) | `signoff` slack |
 | Lookup latency, uncontended | at most 7 cycles | 6 cycles | bench `test=idle` |
-| Request rate, sustained workload with a drain | at least 0.99 a cycle | 0.996 (0.9956 to 0.9986 over seeds 1 to 8) | bench `test=workload` |
+| Request rate, sustained workload with a drain | at least 0.99 a cycle | 0.996 | bench `test=workload` |
 | Drain with no requests | at most 2,000 cycles | 1,062 | bench `test=drain_idle` |
 | Drain under the sustained workload | at most 20,000 cycles | 8,339 | bench `test=workload` |
-| Cells | about 47,000 (limit 94,000) | 55,769 synthesized, 49,947 without buffers and ties | synthesis of 0a6becb at WAYS = 10 |
+| Cells | about 47,000 (limit 94,000) | 56,681 synthesized, 51,624 without buffers and ties; 60,270 placed | `signoff` size, structure |
 | Ways | 10 to 14 | 10 (nearest 47,000 cells) | synthesis at 10, 12 and 14 ways |
-| Outline | rectangle 1.4:1 at 53% | 1.40:1 at 53% of the synthesized netlist, every floorplan target met | floorplan check of 0a6becb |
-| Line and branch coverage | at least 90% | 100% and 99.2% | `signoff --only coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | `signoff --only mutants` on 0a6becb |
-| Clock insertion and skew, SRAM pins included | 350 ps, 80 ps | 289.2 ps and 43.3 ps, extracted | clock report on the final database |
-| SLVT share | at most 25% | 1.7% (961 of 57,389 cells) | clock report on the final database |
-| Static IR drop | 2% a rail | 3.93% VDD, 3.32% VSS (fails) | `signoff` ir |
-| Slew | Liberty's 320 ps | 12 pins up to 335 ps (slow), 24 up to 338 ps (fast) (fails) | `signoff` electrical |
-| DRC, LVS | clean | pass (DRC on a sample of windows, stock-rule markers aside) | `signoff` drc, lvs |
+| Outline | rectangle 1.4:1 at 53% | die 197.127 x 141.893 um, core 193.050 x 137.700 um (1.40:1) at 53% of the synthesized netlist | floorplan check |
+| Line and branch coverage | at least 90% | 100% and 99.2% | `signoff` coverage |
+| Mutants caught | 85% of all, 70% of control | 30 of 30, and 19 of 20 control mutants; the survivor is proved equal to the RTL | `signoff` mutants, `make mutant-equivalence` |
+| Clock insertion and skew, SRAM pins included | 350 ps, 80 ps | 292.3 ps and 63.8 ps, extracted | clock report on the final database |
+| SLVT share | at most 25% | 1.8% (1,064 of 60,262 cells) | clock report on the final database |
+| Static IR drop | 2% a rail | 1.07% VDD, 1.02% VSS (7.5 mV) | `signoff` ir |
+| Slew and capacitance | Liberty's 320 ps and 23 fF | 0 pins over; worst 258 ps (SS) and 16.0 fF | `signoff` electrical |
+| DRC, LVS | clean | pass (DRC on a sample of windows, stock-rule markers aside; LVS traces metal to the cells' pins, no device deck in the kit) | `signoff` drc, lvs |
 | Antennas | clean | N/A, the kit has no antenna rules | `signoff` antenna |
+| Power on the workload | reported | 81.9 mW at TT, 55.8 mW of it the macros at 3 mW each (estimate) | `signoff` power |
 
 ## What is closed and what is open
 
@@ -52,26 +56,32 @@ Closed at this commit:
   with every finding and its covering run (doc/).
 - Two Murphi models of the message protocol and of the bank pipeline
   (`make model`), with a failing variant for each rule they guard.
-- RTL of every unit at full size, ten ways, and a self-checking bench with a
-  transaction-level reference model: every run passes, with the figures above.
-- The memory set-up, which fails the build on any reference to the withdrawn
-  shape; the constraints of both modes; the flow to GDS with the project's own
-  floorplan, grid, scan and clock hooks; CI.
-- Timing at 900 MHz after routing, in both modes at every corner, with the
-  clock tree inside its insertion and skew limits.
+- RTL of every unit at full size, ten ways, frozen; a self-checking bench with
+  a transaction-level reference model, and every run passes with the figures
+  above.
+- The flow to GDS with the project's own floorplan, grid, scan, clock and ECO
+  hooks; the power grid set from the drop map (run record "Power grid from
+  the drop map"); the hand-off views (`make views`, run on this
+  database, its check passed); CI.
+- Timing at 900 MHz after routing and the ECO, in both modes at every corner,
+  with the clock tree inside its insertion and skew limits.
+- Static IR drop, slew, scan port buffers and the netlist-against-RTL comparison,
+  the misses of the earlier run.
+- The worst setup and hold path of each mode and corner are in
+  `runs/worst_paths.rst`, and the run's figures in `runs/signoff.csv`.
 
 Open:
 
-- Static IR drop: the grid is still the first estimate and must be set from the
-  drop map.
-- Buffers at the scan ports, and a final slew repair as an ECO stage on the
-  routed database.
-- The rtl comparison: register names must survive synthesis, or merged
-  registers be listed.
-- The hand-off views (`make views` has not been run) and RTL freeze.
-- One mutant of the walk's slot logic in bank 1 survives. We found no output
-  that it changes, and the prover did not decide it (run record "Bench,
-  coverage and mutant runs").
+- Nothing is listed in `signoff/pending`.
+- Setup at the slow corner has 0.7 ps to spare, so any later change to the
+  netlist or the routing needs the whole run again.
+- The bench does not kill one control mutant of the walk's slot logic in bank 1
+  (`'!walk_first[c]'` held at 1). `make mutant-equivalence` proves it equal to
+  the RTL at every output and register. The `signoff` mutants check proved it
+  equivalent in the trial run without the ECO and left it a survivor in this
+  one (19 of 20, above the 70% bar).
+- Figures through the macro rest on its typical-only timing view and on 3 mW a
+  macro, so they are estimates.
 
 ## Using it
 
@@ -82,11 +92,12 @@ model` also needs the Debian package `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants through `signoff`, the four-state check, the memory set-up check, synthesis to placement, `signoff --early` and the floorplan check |
+| `make ci` | the test command: bench, coverage and mutants through `signoff`, the four-state check, the proof of the equivalent mutant, the memory set-up check, synthesis to placement, `signoff --early` and the floorplan check |
 | `make model` | the two Murphi models (outside CI) |
 | `make xcheck` | four-state Icarus run: no control output unknown after reset |
 | `make place` | synthesis, floorplan and placement, one database per stage |
-| `make signoff` | the whole flow to GDS and the full `signoff` run |
+| `make signoff` | the whole flow to GDS, the ECO stage, the full `signoff` run and the project's own scripts |
+| `make views` | the hand-off views: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC |
 
 CI runs `.ci/run`, which installs what is missing and calls `make ci`.
 `build/` holds every result and is rebuilt from the committed files; a stage is
@@ -100,10 +111,10 @@ redone when the content of its inputs changes.
 | `sim/` | the project's behavioural model of `fakeram_256x64` |
 | `tb/` | the self-checking bench and its reference model |
 | `model/` | Murphi models of the message protocol and the bank pipeline |
-| `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | ORFS configuration and the project's hooks |
+| `constraints/` | SDC for the `func` and `shift` modes, and the flow's own |
+| `flow/` | ORFS configuration and the project's hooks, the ECO stage among them |
 | `scripts/`, `checks/` | flow scripts and the project's own checks |
 | `signoff/` | the locked limits, the sign-off configuration and the open items |
 | `doc/` | specification, interface note, integration notes, design review |
-| `runs/` | run table, run records and layout pictures |
-| `tests/cases/` | planted faults that the project's own checks must catch |
+| `runs/` | run table, run records, sign-off record, worst paths and layout pictures |
+| `tests/cases/` | planted faults and mutants that the project's own checks must catch |
