@@ -444,9 +444,19 @@ Verification
   cycles after their transfer.
 - Two Murphi models, of the message protocol and of the bank pipeline, are run
   by ``make model`` outside CI.
+- The one control mutant that the bench cannot kill (``'!walk_first[c]'`` held
+  at 1 in the issue unit's ``walk_last``) only reaches the outputs through
+  ``walk_issue = select_walk_first || select_walk_last``, where it is absorbed.
+  ``make mutant-equivalence`` proves it equal to the RTL with Yosys's equivalence
+  passes, in CI.
 
 Known weaknesses
 ----------------
+
+- In the sign-off run of the freeze netlist, setup at the slow corner has 0.7
+  ps of slack (bank 0's table write pointer into a loaded-line flag) and hold at
+  the fast corner 6.7 ps, so the routed block holds no margin for a later
+  change without a new run.
 
 - The register port's handshake has one acknowledge level. A clk-domain reset
   that arrives while an access is being acknowledged can make the clk side
