@@ -454,7 +454,8 @@ Known weaknesses
 ----------------
 
 - In the sign-off run of the freeze netlist, setup at the slow corner has 0.7
-  ps of slack (bank 0's table write pointer into a loaded-line flag) and hold at
+  ps of slack (the back-invalidation table's write pointer into a loaded flag of
+  its first head) and hold at
   the fast corner 6.7 ps, so the routed block holds no margin for a later
   change without a new run.
 
