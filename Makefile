@@ -39,7 +39,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: all platform check-memories synth floorplan place early check-floorplan  ci model xcheck mutant-equivalence \
         run-synth run-floorplan run-place synth-ways place-report image cts route final gds views signoff \
-        run-cts run-route run-eco eco run-final clock-report scan-shift routed-image \
+        run-cts run-route run-eco eco run-vt vt run-final clock-report scan-shift routed-image \
         clean FORCE
 
 all: place
@@ -230,16 +230,34 @@ run-eco:
 	$(ORFS) RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco run
 	@grep -E "FLW-098[123]" $(LOGS)/5_4_eco.log
 	@grep -qE "FLW-0982|eco after" $(LOGS)/5_4_eco.log || { echo "eco: the stage did not finish"; exit 1; }
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_eco.odb
 
 eco: $(STAMPS)/eco.done
+
+# THRESHOLD-VOLTAGE SWAP
+# Near-critical setup paths move to SLVT cells of the same outline on the
+# ECO's database, without new routing. The stage starts again from the ECO's
+# database each time.
+$(STAMPS)/vt.hash: $(STAMPS)/eco.hash FORCE
+	@scripts/stage_hash.sh $@ $< flow/eco_vt.tcl
+
+$(STAMPS)/vt.done: $(STAMPS)/vt.hash $(STAMPS)/eco.done FORCE
+	@cmp -s $< $@ || { $(MAKE) --no-print-directory run-vt && cp $< $@; }
+
+run-vt:
+	$(ORFS) RUN_SCRIPT=$(abspath flow/eco_vt.tcl) RUN_LOG_NAME_STEM=5_5_eco_vt run
+	@grep -E "FLW-099[123]" $(LOGS)/5_5_eco_vt.log
+	@grep -q "eco vt after" $(LOGS)/5_5_eco_vt.log || { echo "vt: the stage did not finish"; exit 1; }
+
+vt: $(STAMPS)/vt.done
 
 # FINISH AND GDS
 FINAL_HOOKS := flow/final_layers.tcl
 
-$(STAMPS)/final.hash: $(STAMPS)/eco.hash FORCE
+$(STAMPS)/final.hash: $(STAMPS)/vt.hash FORCE
 	@scripts/stage_hash.sh $@ $< $(FINAL_HOOKS) flow/config.mk@FINISH
 
-$(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/eco.done FORCE
+$(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/vt.done FORCE
 	@cmp -s $< $@ || { $(MAKE) --no-print-directory run-final && cp $< $@; }
 
 run-final:
