@@ -309,6 +309,13 @@ views: final
 	  $(OPENROAD) -no_init -exit scripts/views.tcl > $(LOGS)/views_fast.log 2>&1 \
 	  || { tail -30 $(LOGS)/views_fast.log; exit 1; }
 	@grep -h "^views: " $(LOGS)/views_slow.log $(LOGS)/views_fast.log
+	for mode in func shift; do \
+	  SF_DB=$(RESULTS)/6_final.odb SF_SPEF=$(RESULTS)/6_final.spef SF_MODE=$$mode \
+	    SF_SDC_OUT=$(VIEWS)/sf_slice_$$mode.sdc \
+	    $(OPENROAD) -no_init -exit scripts/views_sdc.tcl > $(LOGS)/views_sdc_$$mode.log 2>&1 \
+	    || { tail -30 $(LOGS)/views_sdc_$$mode.log; exit 1; }; \
+	  grep -h "^views_sdc: " $(LOGS)/views_sdc_$$mode.log; \
+	done
 	cp $(RESULTS)/6_final.gds $(VIEWS)/sf_slice.gds
 	cp $(RESULTS)/6_final.v $(VIEWS)/sf_slice.v
 	cp $(RESULTS)/6_final.spef $(VIEWS)/sf_slice.spef

@@ -24,7 +24,10 @@ View                           Use
 ``sf_slice_fast.lib``          timing model at FF
 ``sf_slice.v``                 final netlist with scan stitched
 ``sf_slice.spef``              parasitics extracted by the flow (one set of rules)
-``constraints/*.sdc``          the block's constraints for ``func`` and ``shift``
+``sf_slice_func.sdc``          the ``func`` constraints, standalone: read on the routed
+                               database and written out by ``write_sdc`` (times in ps)
+``sf_slice_shift.sdc``         the ``shift`` constraints, standalone, written the same way
+``constraints/*.sdc``          the block's constraints as kept in the repository
 =============================  ============================================================
 
 The timing models are written in the ``func`` mode, so ``scan_en`` has no arcs.
@@ -33,8 +36,12 @@ because with both loaded the fast model took the slow clock-to-output, which
 hides hold misses at the top. The SDC used for the models has no driving cell,
 which would otherwise add its delay to every arc. Both effects were measured on
 the routed database of the first sign-off run: 468 ps against 283 ps of fast
-clock-to-output at ``rsp_valid``, and 17 ps at the slow corner. The SDC files source ``/opt/signoff/sdc.tcl`` for
-``at_mean_arrival``, which comes with the ``signoff`` command.
+clock-to-output at ``rsp_valid``, and 17 ps at the slow corner. The repository's SDC files source ``/opt/signoff/sdc.tcl`` for
+``at_mean_arrival``, which comes with the ``signoff`` command and picks the
+register whose clock arrives nearest the tree's mean as the reference of every
+port delay. ``sf_slice_func.sdc`` and ``sf_slice_shift.sdc`` name that register
+themselves (``-reference_pin``) and source nothing, so they serve without that
+command.
 
 Placement and pins
 ------------------

@@ -22,6 +22,7 @@ proc contains {file pattern} {
 set expected {
   sf_slice.gds sf_slice.lef sf_slice.v sf_slice.spef sf_slice_slow.lib sf_slice_fast.lib
   constraints/sf_slice_func.sdc constraints/sf_slice_shift.sdc
+  sf_slice_func.sdc sf_slice_shift.sdc
 }
 foreach name $expected {
   if {![file exists $views/$name] || [file size $views/$name] == 0} {
@@ -59,6 +60,31 @@ foreach sdc [glob -nocomplain $views/constraints/*.sdc] {
     }
   }
   close $in
+}
+
+# STANDALONE CONSTRAINTS
+# The SDC written for each mode sources nothing, creates both clocks, holds
+# scan_en at the mode's value and references its port delays to a register's
+# clock pin.
+foreach {mode scan_en} {func 0 shift 1} {
+  set sdc $views/sf_slice_$mode.sdc
+  if {![file exists $sdc] || [file size $sdc] == 0} {
+    continue
+  }
+  if {[contains $sdc {^\s*source\M}]} {
+    fault "sf_slice_$mode.sdc sources another file"
+  }
+  foreach clock {clk cfg_clk} {
+    if {![contains $sdc "^create_clock .*-name $clock\\M"]} {
+      fault "sf_slice_$mode.sdc creates no clock $clock"
+    }
+  }
+  if {![contains $sdc "^set_case_analysis $scan_en \\\[get_ports \\{scan_en\\}\\\]"]} {
+    fault "sf_slice_$mode.sdc does not hold scan_en at $scan_en"
+  }
+  if {![contains $sdc {^set_input_delay .*-reference_pin}]} {
+    fault "sf_slice_$mode.sdc has no input delay referenced to a register"
+  }
 }
 
 # TIMING MODELS
