@@ -21,6 +21,7 @@ Organization
   slices, which is 1.25 MB of 64-byte lines. ``WAYS`` is a package parameter
   (even, 10 to 14). The plan had 12. It was set to the value whose trial
   synthesis came nearest the 47,000-cell estimate (table below).
+
 ======  ========  ==========================  =======  ===============  ==========
 WAYS    Cells     Without buffers and ties    Flops    Cell area um2    Macro um2
 ======  ========  ==========================  =======  ===============  ==========
@@ -83,15 +84,15 @@ Way-pair states
 
 Each pair has one state, common to both banks.
 
-==========  ==========  ==========  =======  ==================================================
-State       Looked up   Allocated   Clocked  Entered by
-==========  ==========  ==========  =======  ==================================================
-enabled     yes         yes         yes      initialization walk end; enabling a failed pair
-draining    yes         no          yes      clearing its WAY_ENABLE bit
-failed      yes         no          yes      a drain that left an uncorrectable word
-disabled    no          no          no       a drain that ended clean
-initializing no         no          yes      setting its WAY_ENABLE bit while disabled
-==========  ==========  ==========  =======  ==================================================
+============  ==========  ==========  =======  ==================================================
+State         Looked up   Allocated   Clocked  Entered by
+============  ==========  ==========  =======  ==================================================
+enabled       yes         yes         yes      initialization walk end; enabling a failed pair
+draining      yes         no          yes      clearing its WAY_ENABLE bit
+failed        yes         no          yes      a drain that left an uncorrectable word
+disabled      no          no          no       a drain that ended clean
+initializing  no          no          yes      setting its WAY_ENABLE bit while disabled
+============  ==========  ==========  =======  ==================================================
 
 A request issued at the edge where a WAY_ENABLE change takes effect uses the
 masks from before the change. A pair's clock gate opens for the pair's clocked
@@ -453,11 +454,14 @@ Verification
 Known weaknesses
 ----------------
 
-- In the sign-off run of the freeze netlist, setup at the slow corner has 0.7
-  ps of slack (the back-invalidation table's write pointer into a loaded flag of
-  its first head) and hold at
-  the fast corner 6.7 ps, so the routed block holds no margin for a later
-  change without a new run.
+- Hold at the fast corner has 6.7 ps of slack on a path from the ``scan_in[2]``
+  port, whose input delay the top sets, and 10.7 ps between registers (run
+  record "Threshold-voltage swap after the ECO"). Flat timing at a top level
+  can read hold inside a block a few picoseconds worse than the block alone.
+  Setup at the slow corner has 29.9 ps, after 302 cells of the near-critical
+  paths were swapped to SLVT on the routed database; before the swap it had
+  0.7 ps (the back-invalidation table's write pointer into a loaded flag of its
+  first head).
 
 - The register port's handshake has one acknowledge level. A clk-domain reset
   that arrives while an access is being acknowledged can make the clk side

@@ -21,3 +21,4 @@ freeze_route,5_2_route,,,,,,,0 (router),26583,,,detailed route 48.4 min on eight
 freeze_trial_signoff,6_final,3.0,0.0,-0.8,1,,,0 judged (31786 stock-rule markers),26583,8099.5,57.3,ECO skipped by hand; hold misses at FF by 0.8 ps (scan_in[1] to a chain's first flop); IR drop 1.07% VDD and 1.03% VSS; every other check passes
 freeze_eco_patchless,6_final,,,,,,,7878+ routing markers,26583,,,ECO database written after extraction dropped the router's patches; routing drc and lvs fail; run stopped before faults
 freeze_signoff,6_final,0.7,0.0,6.7,0,,,0 judged (31568 stock-rule markers),26583,8099.6,57.3,make signoff of f2968ef with the ECO (one hold buffer; every signal net routed again); SIGNOFF PASS with 28 checks passed; IR drop 1.07% VDD and 1.02% VSS
+vt_swap_signoff,6_final,29.9,0.0,6.7,0,,,0 judged (31568 stock-rule markers),26583,8099.6,57.3,302 cells on setup paths under 30 ps swapped from LVT to SLVT on the ECO database without rerouting; make signoff of c467949 from the ECO stage on; SIGNOFF PASS with 28 checks passed; SLVT 2.3%

@@ -12,8 +12,8 @@ sf_slice,exceptions,10
 sf_slice,hold_slack_ns,0.006743
 sf_slice,max_delays_ns,16.111
 sf_slice,period_ns,1.111
-sf_slice,power_mw,81.9228
-sf_slice,setup_slack_ns,0.000669
+sf_slice,power_mw,81.9318
+sf_slice,setup_slack_ns,0.029916
 sf_slice,synth_cells,56681
 sf_slice,timed_endpoints,32420
 sf_slice,wire_length_um,412790

@@ -10,18 +10,20 @@ plan was withdrawn.
 
 ![routed layout](runs/sf_slice_routed.png)
 
-**Status: signed off.** `signoff run` gave SIGNOFF PASS with 28 checks passed
+**Status: signed off.** `signoff run` (version 1.6d) gave SIGNOFF PASS with 28 checks passed
 (lock, frozen, antenna, rebuilt, levels and record not applicable), and every
 one of the project's own scripts passed. The lock, which a clone outside the
 project's own folder cannot see, was compared in a run of its own and passed.
 The RTL is frozen at WAYS = 10 (RTL as of commit 0a6becb).
 
-The figures below come from the `make signoff` run of commit f2968ef in a fresh
-clone that started with an empty build folder (run record "Sign-off run of the
-freeze netlist"): synthesis to GDS, the ECO stage, the full `signoff` run in
-both modes at the slow, typical and fast corners, and the project's own
-scripts. The ECO stage was run again from the routed database each time its
-script changed; the stages before it ran once.
+The figures below come from the `make signoff` run of commit c467949 (run
+record "Threshold-voltage swap after the ECO"): the new stage that swaps the
+cells of near-critical setup paths to SLVT on the routed database, the
+finishing stage and GDS, the full `signoff` run in both modes at the slow,
+typical and fast corners, and the project's own scripts. The stages from
+synthesis to the ECO are those of the `make signoff` run of commit f2968ef in a
+fresh clone that started with an empty build folder (run record "Sign-off run
+of the freeze netlist"); their inputs have not changed since.
 
 ## Targets and results
 
@@ -30,7 +32,7 @@ figure through it is an estimate.
 
 | Target (requirements) | Limit | Measured | Source |
 |---|---|---|---|
-| Clock | 900 MHz at SS, 0.63 V, 100 C | setup and hold met in both modes at every corner: worst setup +0.7 ps (func, SS), worst hold +6.7 ps (FF) | `signoff` slack |
+| Clock | 900 MHz at SS, 0.63 V, 100 C | setup and hold met in both modes at every corner: worst setup +29.9 ps (func, SS), worst hold +6.7 ps (FF) | `signoff` slack |
 | Lookup latency, uncontended | at most 7 cycles | 6 cycles | bench `test=idle` |
 | Request rate, sustained workload with a drain | at least 0.99 a cycle | 0.996 | bench `test=workload` |
 | Drain with no requests | at most 2,000 cycles | 1,062 | bench `test=drain_idle` |
@@ -41,7 +43,7 @@ figure through it is an estimate.
 | Line and branch coverage | at least 90% | 100% and 99.2% | `signoff` coverage |
 | Mutants caught | 85% of all, 70% of control | 30 of 30, and 19 of 20 control mutants; the survivor is proved equal to the RTL | `signoff` mutants, `make mutant-equivalence` |
 | Clock insertion and skew, SRAM pins included | 350 ps, 80 ps | 292.3 ps and 63.8 ps, extracted | clock report on the final database |
-| SLVT share | at most 25% | 1.8% (1,064 of 60,262 cells) | clock report on the final database |
+| SLVT share | at most 25% | 2.3% (1,366 of 60,262 cells) | clock report on the final database |
 | Static IR drop | 2% a rail | 1.07% VDD, 1.02% VSS (7.5 mV) | `signoff` ir |
 | Slew and capacitance | Liberty's 320 ps and 23 fF | 0 pins over; worst 258 ps (SS) and 16.0 fF | `signoff` electrical |
 | DRC, LVS | clean | pass (DRC on a sample of windows, stock-rule markers aside; LVS traces metal to the cells' pins, no device deck in the kit) | `signoff` drc, lvs |
@@ -59,10 +61,10 @@ Closed at this commit:
 - RTL of every unit at full size, ten ways, frozen; a self-checking bench with
   a transaction-level reference model, and every run passes with the figures
   above.
-- The flow to GDS with the project's own floorplan, grid, scan, clock and ECO
-  hooks; the power grid set from the drop map (run record "Power grid from
-  the drop map"); the hand-off views (`make views`, run on this
-  database, its check passed); CI.
+- The flow to GDS with the project's own floorplan, grid, scan, clock, ECO and
+  threshold-voltage swap stages; the power grid set from the drop map (run
+  record "Power grid from the drop map"); the hand-off views (`make views`,
+  run on this database, its check passed); CI.
 - Timing at 900 MHz after routing and the ECO, in both modes at every corner,
   with the clock tree inside its insertion and skew limits.
 - Static IR drop, slew, scan port buffers and the netlist-against-RTL comparison,
@@ -73,13 +75,15 @@ Closed at this commit:
 Open:
 
 - Nothing is listed in `signoff/pending`.
-- Setup at the slow corner has 0.7 ps to spare, so any later change to the
-  netlist or the routing needs the whole run again.
+- Hold has 6.7 ps to spare at the fast corner, on a path from the `scan_in[2]`
+  port with the specification's input delay of 0; between registers the least
+  is 10.7 ps (run record "Threshold-voltage swap after the ECO"). Setup has
+  29.9 ps at the slow corner.
 - The bench does not kill one control mutant of the walk's slot logic in bank 1
   (`'!walk_first[c]'` held at 1). `make mutant-equivalence` proves it equal to
   the RTL at every output and register. The `signoff` mutants check proved it
-  equivalent in the trial run without the ECO and left it a survivor in this
-  one (19 of 20, above the 70% bar).
+  equivalent in the trial run without the ECO and left it a survivor in the
+  two sign-off runs since (19 of 20, above the 70% bar).
 - Figures through the macro rest on its typical-only timing view and on 3 mW a
   macro, so they are estimates.
 
@@ -96,8 +100,8 @@ model` also needs the Debian package `rumur`.
 | `make model` | the two Murphi models (outside CI) |
 | `make xcheck` | four-state Icarus run: no control output unknown after reset |
 | `make place` | synthesis, floorplan and placement, one database per stage |
-| `make signoff` | the whole flow to GDS, the ECO stage, the full `signoff` run and the project's own scripts |
-| `make views` | the hand-off views: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC |
+| `make signoff` | the whole flow to GDS, the ECO and threshold-voltage swap stages, the full `signoff` run and the project's own scripts |
+| `make views` | the hand-off views: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF, and standalone SDC for each mode |
 
 CI runs `.ci/run`, which installs what is missing and calls `make ci`.
 `build/` holds every result and is rebuilt from the committed files; a stage is
@@ -112,7 +116,7 @@ redone when the content of its inputs changes.
 | `tb/` | the self-checking bench and its reference model |
 | `model/` | Murphi models of the message protocol and the bank pipeline |
 | `constraints/` | SDC for the `func` and `shift` modes, and the flow's own |
-| `flow/` | ORFS configuration and the project's hooks, the ECO stage among them |
+| `flow/` | ORFS configuration and the project's hooks, the ECO and threshold-voltage swap stages among them |
 | `scripts/`, `checks/` | flow scripts and the project's own checks |
 | `signoff/` | the locked limits, the sign-off configuration and the open items |
 | `doc/` | specification, interface note, integration notes, design review |
