@@ -36,7 +36,10 @@ because with both loaded the fast model took the slow clock-to-output, which
 hides hold misses at the top. The SDC used for the models has no driving cell,
 which would otherwise add its delay to every arc. Both effects were measured on
 the routed database of the first sign-off run: 468 ps against 283 ps of fast
-clock-to-output at ``rsp_valid``, and 17 ps at the slow corner. The repository's SDC files source ``/opt/signoff/sdc.tcl`` for
+clock-to-output at ``rsp_valid``, and 17 ps at the slow corner. The views check
+holds every output's fast clock-to-output under 80% of the slow one (63% at
+most on the signed-off block, 99% to 100% for a fast model written with both
+corners loaded; run record "Threshold-voltage swap after the ECO"). The repository's SDC files source ``/opt/signoff/sdc.tcl`` for
 ``at_mean_arrival``, which comes with the ``signoff`` command and picks the
 register whose clock arrives nearest the tree's mean as the reference of every
 port delay. ``sf_slice_func.sdc`` and ``sf_slice_shift.sdc`` name that register

@@ -112,8 +112,8 @@ and 14.5 ps for ``cfg_clk``. The 6.7 ps of the sign-off's worst hold path start
 at the ``scan_in[2]`` port with the specification's input delay of 0, which the
 top sets itself. That session is not part of the repository.
 
-Standalone SDC views
---------------------
+Views
+-----
 
 In the same commit series ``make views`` gained ``scripts/views_sdc.tcl``, which
 reads each mode's constraints on the final database at the slow corner and
@@ -136,6 +136,18 @@ referenced input delays removed. It failed with exit code 1::
     views_check: sf_slice_shift.sdc does not hold scan_en at 1
     views_check: sf_slice_shift.sdc has no input delay referenced to a register
     views_check: 3 faults
+
+The check then gained a comparison of the two timing models: each output's
+clock-to-output (rise, least load) in the fast model must be under 80% of the
+slow model's. On this database the models of ``make views`` gave 63% at most
+(``binv_addr[8]``), ``rsp_valid`` 348.9 ps fast against 589.7 ps slow. A fast
+model written in one session with both corners loaded (a throwaway script,
+``define_corners slow fast``, each corner's libraries, ``write_timing_model
+-scene fast``; not in the repository) gave 588.8 ps at ``rsp_valid``, 99% to
+100% of the slow model at every output, and the check failed on it with exit
+code 1 and 62 faults, such as::
+
+    views_check: binv_valid: fast clock-to-output 505.5 ps is 100% of the slow 507.2 ps
 
 Before and after
 ----------------

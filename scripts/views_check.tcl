@@ -127,6 +127,63 @@ foreach corner {slow fast} {
   }
 }
 
+# CORNERS OF THE MODELS
+# With both corners loaded in one session, the fast model takes the slow
+# clock-to-output (99% to 100% of it on the routed block). Every output's
+# clock-to-output (rise, least load) must be under 80% of the slow model's;
+# models written one corner a session gave 63% at most.
+proc clock_to_output {lib} {
+  set found [dict create]
+  set in [open $lib]
+  set pin ""
+  set related ""
+  set want 0
+  foreach line [split [read $in] \n] {
+    if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> name]} {
+      set pin $name
+      set related ""
+    } elseif {[regexp {^\s*related_pin\s*:\s*"?([^";]+)"?} $line -> name]} {
+      set related $name
+    } elseif {[regexp {^\s*cell_rise\(} $line]} {
+      set want [expr {$related eq "clk"}]
+    } elseif {$want && [regexp {^\s*values\("\s*([-0-9.eE+]+)} $line -> value]} {
+      dict set found $pin $value
+      set want 0
+    }
+  }
+  close $in
+  return $found
+}
+set slow_lib $views/sf_slice_slow.lib
+set fast_lib $views/sf_slice_fast.lib
+if {[file exists $slow_lib] && [file exists $fast_lib]} {
+  set slow [clock_to_output $slow_lib]
+  set fast [clock_to_output $fast_lib]
+  if {[dict size $slow] == 0 || [dict size $slow] != [dict size $fast]} {
+    fault "clock-to-output arcs: [dict size $slow] in the slow model, [dict size $fast] in the fast one"
+  }
+  set worst_ratio 0
+  dict for {pin slow_delay} $slow {
+    if {![dict exists $fast $pin]} {
+      fault "$pin has a clock-to-output arc in the slow model only"
+      continue
+    }
+    set ratio [expr {[dict get $fast $pin] / $slow_delay}]
+    if {$ratio > $worst_ratio} {
+      set worst_ratio $ratio
+      set worst_pin $pin
+    }
+    if {$ratio >= 0.8} {
+      fault [format "%s: fast clock-to-output %.1f ps is %.0f%% of the slow %.1f ps" \
+        $pin [dict get $fast $pin] [expr {$ratio * 100}] $slow_delay]
+    }
+  }
+  if {$worst_ratio > 0} {
+    puts [format "views_check: fast clock-to-output at most %.0f%% of the slow (%s), over %d outputs" \
+      [expr {$worst_ratio * 100}] $worst_pin [dict size $slow]]
+  }
+}
+
 if {$faults > 0} {
   puts "views_check: $faults faults"
   exit 1
