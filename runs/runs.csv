@@ -22,3 +22,4 @@ freeze_trial_signoff,6_final,3.0,0.0,-0.8,1,,,0 judged (31786 stock-rule markers
 freeze_eco_patchless,6_final,,,,,,,7878+ routing markers,26583,,,ECO database written after extraction dropped the router's patches; routing drc and lvs fail; run stopped before faults
 freeze_signoff,6_final,0.7,0.0,6.7,0,,,0 judged (31568 stock-rule markers),26583,8099.6,57.3,make signoff of f2968ef with the ECO (one hold buffer; every signal net routed again); SIGNOFF PASS with 28 checks passed; IR drop 1.07% VDD and 1.02% VSS
 vt_swap_signoff,6_final,29.9,0.0,6.7,0,,,0 judged (31568 stock-rule markers),26583,8099.6,57.3,302 cells on setup paths under 30 ps swapped from LVT to SLVT on the ECO database without rerouting; make signoff of c467949 from the ECO stage on; SIGNOFF PASS with 28 checks passed; SLVT 2.3%
+final_full_signoff,6_final,29.9,0.0,6.7,0,,,0 judged (31568 stock-rule markers),26583,8099.6,57.3,make signoff of 49406fa in a fresh clone with an empty build folder on eight threads (2 h 47 min); ECO one hold buffer; 302 cells swapped to SLVT; SIGNOFF PASS with 29 checks passed (record 20 of 20); figures equal to the c467949 run

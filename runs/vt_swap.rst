@@ -99,6 +99,48 @@ The project's own scripts in the same ``make signoff``::
 The routed picture did not change (``make routed-image`` wrote the same file),
 since the swap changes only implant layers, which it does not draw.
 
+Full run from a clean checkout
+------------------------------
+
+``make signoff`` of commit 49406fa then ran in a fresh clone whose build
+folder started empty, on eight threads (``NUM_CORES`` 8, ``signoff run -j 8``):
+synthesis, floorplan, placement, clock tree, global and detailed routing (52
+minutes), the ECO (one hold buffer, every signal net routed again, 48 minutes of
+detailed routing ending with no violation), the swap, finish and GDS, then the
+full ``signoff`` run and the project's own scripts, 2 hours 47 minutes in all.
+The ECO and swap reports equalled the lines above, and so did every figure of
+the sign-off::
+
+    [INFO FLW-0981] eco before: 0 pins over the slew limit, worst hold -1.2 ps, worst setup 3.0 ps
+    [INFO RSZ-0032] Inserted 1 hold buffers.
+    [INFO FLW-0981] eco after: 0 pins over the slew limit, worst hold 7.0 ps, worst setup 0.7 ps
+    [INFO FLW-0993] eco vt: 302 cells swapped in all
+    [INFO FLW-0991] eco vt after: worst setup 30.7 ps, worst hold 7.0 ps, 0 endpoints under 30 ps of setup slack
+    PASS  faults       4 of 4 items passed
+    PASS  record       20 of 20 items passed
+    SIGNOFF PASS sf_slice: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+    clock_report: PASS insertion 292.3 ps at the slow corner (limit 350)
+    clock_report: PASS skew 63.8 ps over 7636 clk sinks with the macros (limit 80)
+    clock_report: PASS SLVT 1366 of 60262 cells, 2.3% (limit 25%)
+    check_floorplan: every floorplan and scan target met
+    SCAN PASS 8 chains shifted 256 bits each
+    XCHECK PASS after 1464 clk cycles
+    MUTANT EQUIVALENCE PASS: the mutant equals sf_bank_issue at every output and register
+
+``record`` compared the run's figures with ``runs/signoff.csv`` as written by
+the c467949 run and found all 20 within bounds. The final netlist equalled that
+run's byte for byte; the databases and GDS differ in their bytes and were not
+compared shape by shape.
+
+``make views`` ran on that database too; its check, with the comparison of
+the two models described under Views, passed with the same lines as on the
+c467949 database.
+
+Two further draws of DRC windows on the c467949 database, ``signoff run --only
+drc --seed 2`` and ``--seed 3`` (60 windows each, which may overlap the first
+draw), passed with no judged marker (30,925 and 31,412 markers of the stock
+rules aside).
+
 Hold left for the top level
 ---------------------------
 
@@ -166,13 +208,9 @@ Verdict                     PASS, 28 passed             PASS, 28 passed
 Not checked
 -----------
 
-- The whole flow was not run again from a clean checkout for this change. The
-  stages up to the ECO are those of the freeze sign-off run (commit f2968ef),
-  whose inputs did not change; the ECO's result was kept, and the new stage and
-  everything after it ran.
-- DRC ran on 60 of the die's 300 windows, as before. The deck's one rule on
-  the threshold layers (VT.AUX.2, no overlap of LVT, SLVT and SRAMVT) gave no
-  marker in them, and no marker of the run names a threshold layer. Windows
-  not drawn were not checked.
+- DRC ran on 60 of the die's 300 windows in each sign-off run, and on two more
+  draws of 60 once. The deck's one rule on the threshold layers (VT.AUX.2, no
+  overlap of LVT, SLVT and SRAMVT) gave no marker in any of these draws, and
+  no marker names a threshold layer. Windows not drawn were not checked.
 - Every figure through the macro rests on its typical-only view and on 3 mW a
   macro.

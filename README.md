@@ -10,20 +10,21 @@ plan was withdrawn.
 
 ![routed layout](runs/sf_slice_routed.png)
 
-**Status: signed off.** `signoff run` (version 1.6d) gave SIGNOFF PASS with 28 checks passed
-(lock, frozen, antenna, rebuilt, levels and record not applicable), and every
-one of the project's own scripts passed. The lock, which a clone outside the
-project's own folder cannot see, was compared in a run of its own and passed.
-The RTL is frozen at WAYS = 10 (RTL as of commit 0a6becb).
+**Status: signed off.** `signoff run` (version 1.6d) gave SIGNOFF PASS with 29
+checks passed (lock, frozen, antenna, rebuilt and levels not applicable), and
+every one of the project's own scripts passed. The lock, which a clone outside
+the project's own folder cannot see, was compared in a run of its own from the
+checkout and passed. The RTL is frozen at WAYS = 10 (RTL as of commit 0a6becb).
 
-The figures below come from the `make signoff` run of commit c467949 (run
-record "Threshold-voltage swap after the ECO"): the new stage that swaps the
-cells of near-critical setup paths to SLVT on the routed database, the
-finishing stage and GDS, the full `signoff` run in both modes at the slow,
-typical and fast corners, and the project's own scripts. The stages from
-synthesis to the ECO are those of the `make signoff` run of commit f2968ef in a
-fresh clone that started with an empty build folder (run record "Sign-off run
-of the freeze netlist"); their inputs have not changed since.
+The figures below come from `make signoff` of commit 49406fa in a fresh clone
+that started with an empty build folder, on eight threads (run record
+"Threshold-voltage swap after the ECO", section "Full run from a clean
+checkout"): synthesis to GDS, the ECO stage, the stage that swaps the cells of
+near-critical setup paths to SLVT on the routed database, the full `signoff`
+run in both modes at the slow, typical and fast corners, and the project's own
+scripts. Every figure equalled that of the first run of the swap (commit
+c467949), which wrote `runs/signoff.csv`; the commits after 49406fa change the
+views check and documents only.
 
 ## Targets and results
 
@@ -64,7 +65,7 @@ Closed at this commit:
 - The flow to GDS with the project's own floorplan, grid, scan, clock, ECO and
   threshold-voltage swap stages; the power grid set from the drop map (run
   record "Power grid from the drop map"); the hand-off views (`make views`,
-  run on this database, its check passed); CI.
+  run on the database of the fresh run, its check passed); CI.
 - Timing at 900 MHz after routing and the ECO, in both modes at every corner,
   with the clock tree inside its insertion and skew limits.
 - Static IR drop, slew, scan port buffers and the netlist-against-RTL comparison,
@@ -82,8 +83,8 @@ Open:
 - The bench does not kill one control mutant of the walk's slot logic in bank 1
   (`'!walk_first[c]'` held at 1). `make mutant-equivalence` proves it equal to
   the RTL at every output and register. The `signoff` mutants check proved it
-  equivalent in the trial run without the ECO and left it a survivor in the
-  two sign-off runs since (19 of 20, above the 70% bar).
+  equivalent in the trial run without the ECO and left it a survivor in every
+  sign-off run since (19 of 20, above the 70% bar).
 - Figures through the macro rest on its typical-only timing view and on 3 mW a
   macro, so they are estimates.
 
