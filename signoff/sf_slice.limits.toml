@@ -93,3 +93,11 @@ max = 2000
 [[goal]]
 figure = "bench_max_drain_loaded_cycles"
 max = 20000
+
+# OUTLINE
+# Fixed at RTL freeze: 53% utilization of the freeze netlist at 1.4:1 gives a
+# die of 197.127 x 141.893 um (27,970.9 um2).
+
+[[goal]]
+figure = "die_area_um2"
+max = 27971
