@@ -37,9 +37,9 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   'DONT_USE_CELLS=$(DONT_USE)' \
   'FILL_CELLS=$(FILL)'
 
-.PHONY: all platform check-memories synth floorplan place early check-floorplan  ci model xcheck mutant-equivalence \
+.PHONY: all platform check-memories synth floorplan place early check-floorplan floorplan-faults ci model xcheck mutant-equivalence \
         run-synth run-floorplan run-place synth-ways place-report image cts route final gds views signoff \
-        run-cts run-route run-eco eco run-vt vt run-final clock-report scan-shift routed-image \
+        run-cts run-route run-eco eco run-vt vt run-final clock-report scan-shift routed-image integration-tables \
         clean FORCE
 
 all: place
@@ -158,6 +158,10 @@ check-floorplan: place
 	SF_DB=$(FLOORPLAN_DB) SF_CONFIG=flow/config.mk SF_SYNTH=$(REPORTS)/synth_cells.txt \
 	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
+# The floorplan check must fail on a bad outline.
+floorplan-faults: place
+	sh scripts/check_floorplan_faults.sh $(RESULTS)/3_place.odb $(REPORTS)/synth_cells.txt $(FLOW_WORK)/floorplan_faults
+
 ci:
 	$(SIGNOFF) run signoff/sf_slice.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/sf_slice.ci
 	$(MAKE) xcheck
@@ -167,6 +171,7 @@ ci:
 	$(MAKE) check-memories
 	$(MAKE) early
 	$(MAKE) check-floorplan
+	$(MAKE) floorplan-faults
 
 model:
 	$(MAKE) -C model

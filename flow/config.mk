@@ -35,10 +35,11 @@ export ABC_AREA = 0
 export SYNTH_CANONICALIZE_TCL = $(SF_ROOT)/flow/synth_keep.tcl
 
 # FLOORPLAN
-# Core aspect ratio is height over width, 1 to 1.4.
-export CORE_UTILIZATION = 53
-export CORE_ASPECT_RATIO = 0.714
-export CORE_MARGIN = 2
+# The outline was fixed at RTL freeze: 53% utilization of the freeze netlist
+# at 1.4:1 with 2 um margins, on the site grid (0.054 x 0.270 um). It is given
+# outright so that a new netlist never moves the die, the pins or the grid.
+export DIE_AREA = 0 0 197.127 141.893
+export CORE_AREA = 2.052 2.160 195.102 139.860
 export POST_FLOORPLAN_TCL = $(SF_ROOT)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(SF_ROOT)/flow/macro_place.tcl
 export POST_MACRO_PLACE_TCL = $(SF_ROOT)/scripts/check_macros.tcl

@@ -6,6 +6,8 @@ foreach name {SF_DB SF_CONFIG SF_SYNTH} {
 }
 
 # TARGETS
+set die_target {0 0 197.127 141.893}
+set core_target {2.052 2.160 195.102 139.860}
 set aspect_target 1.4
 set aspect_tolerance 0.01
 set utilization_target 53.0
@@ -37,7 +39,7 @@ foreach line [split [read $file] "\n"] {
   }
 }
 close $file
-foreach name {CORE_UTILIZATION CORE_ASPECT_RATIO MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
+foreach name {DIE_AREA CORE_AREA MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
   if {![dict exists $settings $name]} {
     verdict 0 settings "$name is not set in $::env(SF_CONFIG)"
     dict set settings $name 0
@@ -71,14 +73,52 @@ set core_height [um [$core dy]]
 set core_area [expr {$core_width * $core_height}]
 
 # OUTLINE
+# The freeze outline must reach the flow as given, never derived from a
+# utilization, and the placed design must sit in it.
+proc same_box {box values} {
+  upvar dbu dbu
+  if {[llength $values] != 4} {
+    return 0
+  }
+  set coordinates [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  foreach coordinate $coordinates value $values {
+    if {![string is double -strict $value] || abs($coordinate - round($value * $dbu)) > 0} {
+      return 0
+    }
+  }
+  return 1
+}
+proc box_text {box} {
+  upvar dbu dbu
+  return [format "%.3f %.3f %.3f %.3f" [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+            [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+verdict [expr {![dict exists $settings CORE_UTILIZATION]}] outline_setting \
+  [expr {[dict exists $settings CORE_UTILIZATION] ? "CORE_UTILIZATION is set, so the outline follows synthesis" : \
+           "DIE_AREA = [dict get $settings DIE_AREA], CORE_AREA = [dict get $settings CORE_AREA]"}]
+verdict [expr {[dict get $settings DIE_AREA] eq $die_target && [dict get $settings CORE_AREA] eq $core_target}] \
+  outline_freeze "DIE_AREA [dict get $settings DIE_AREA] and CORE_AREA [dict get $settings CORE_AREA] against the freeze die $die_target and core $core_target"
+verdict [same_box $die $die_target] die \
+  [format "die [box_text $die] um, %.1f um2" [expr {[um [$die dx]] * [um [$die dy]]}]]
+verdict [same_box $core $core_target] core "core [box_text $core] um"
 set aspect [expr {$core_width / $core_height}]
 verdict [expr {abs($aspect - $aspect_target) <= $aspect_tolerance * $aspect_target}] aspect \
-  [format "core %.2f x %.2f um, %.3f to 1" $core_width $core_height $aspect]
-verdict [expr {abs([dict get $settings CORE_UTILIZATION] - $utilization_target) < 0.01}] \
-  utilization_setting "CORE_UTILIZATION = [dict get $settings CORE_UTILIZATION]"
+  [format "core %.3f x %.3f um, %.3f to 1" $core_width $core_height $aspect]
 set sized [expr {100.0 * $synth_area / $core_area}]
 verdict [expr {abs($sized - $utilization_target) <= 1.0}] utilization_at_synthesis \
   [format "%.1f um2 of synthesized cells and macros fill %.1f%% of the core" $synth_area $sized]
+
+set outside 0
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    incr outside
+  }
+}
+verdict [expr {$outside == 0}] inside_core "$outside placed instances reach outside the core"
 
 set cell_area 0.0
 set slvt 0
@@ -87,6 +127,9 @@ set macros {}
 set others {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+    continue
+  }
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   set cell_area [expr {$cell_area + $area}]
   if {[$master isBlock]} {
@@ -101,7 +144,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts [format "check_floorplan: placed utilization %.1f%% (cells, taps and macros over the core)" \
+puts [format "check_floorplan: placed utilization %.1f%% (cells, taps and macros over the core, without fill)" \
         [expr {100.0 * $cell_area / $core_area}]]
 
 # THRESHOLD VOLTAGE
