@@ -224,17 +224,40 @@ route: $(STAMPS)/route.done
 
 # ECO
 # Slew and hold misses left on the routed database are mended in place. The
-# stage starts again from the detailed router's database each time.
+# stage starts again from the detailed router's database each time. The
+# routed database is extracted in a session of its own, because extraction
+# rewrites the wires in memory. Only the nets that the edits touch are routed
+# again. If that routing fails, every signal net is routed again, and
+# eco_route.txt says which was done and why.
 $(STAMPS)/eco.hash: $(STAMPS)/route.hash FORCE
-	@scripts/stage_hash.sh $@ $< flow/eco.tcl
+	@scripts/stage_hash.sh $@ $< flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done FORCE
 	@cmp -s $< $@ || { $(MAKE) --no-print-directory run-eco && cp $< $@; }
 
+# eco_pass MODE SUFFIX: the edits, then the routing unless there was nothing
+# to mend
+define eco_pass
+SF_ECO_ROUTE=$(1) $(ORFS) RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco$(2) run && \
+  { grep -q "FLW-0982" $(LOGS)/5_4_eco$(2).log \
+    || $(ORFS) RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=5_4_eco_route$(2) run; }
+endef
+
 run-eco:
-	$(ORFS) RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco run
-	@grep -E "FLW-098[123]" $(LOGS)/5_4_eco.log
-	@grep -qE "FLW-0982|eco after" $(LOGS)/5_4_eco.log || { echo "eco: the stage did not finish"; exit 1; }
+	rm -f $(REPORTS)/eco_route.txt $(LOGS)/5_4_eco*.log
+	$(ORFS) RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=5_4_eco_extract run
+	@grep -q "FLW-0980" $(LOGS)/5_4_eco_extract.log || { echo "eco: the extraction did not finish"; exit 1; }
+	@if $(call eco_pass,incremental,); then \
+	  echo "eco_route: incremental" > $(REPORTS)/eco_route.txt; \
+	else \
+	  reason=$$(cat $(LOGS)/5_4_eco.log $(LOGS)/5_4_eco_route.log 2>/dev/null | grep -E "^\[ERROR" | head -1); \
+	  echo "eco_route: full, because the incremental routing failed: $$reason" > $(REPORTS)/eco_route.txt; \
+	  cat $(REPORTS)/eco_route.txt; \
+	  $(call eco_pass,full,_full) || exit 1; \
+	fi
+	@cat $(REPORTS)/eco_route.txt
+	@grep -hE "FLW-09(8[0-57-9]|9[0-9])" $(LOGS)/5_4_eco*.log
+	@grep -qhE "FLW-0982|eco after" $(LOGS)/5_4_eco*.log || { echo "eco: the stage did not finish"; exit 1; }
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_eco.odb
 
 eco: $(STAMPS)/eco.done

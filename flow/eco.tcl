@@ -5,6 +5,15 @@ source $::env(SF_FLOW_SDC)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+# ROUTING MODE
+# incremental: only the nets that the edits touch are routed again. full:
+# every signal net is routed again, the fallback when the incremental
+# routing fails.
+set route_mode $::env(SF_ECO_ROUTE)
+if {$route_mode ni {incremental full}} {
+  utl::error FLW 990 "eco: SF_ECO_ROUTE is '$route_mode', not incremental or full"
+}
+
 # LIMITS
 # The specification allows 320 ps of transition. The ECO starts when a pin
 # is over 310 ps or hold is under 10 ps, and then repairs slew to 300 ps.
@@ -16,17 +25,12 @@ set hold_margin 10
 set_max_transition $slew_trigger [current_design]
 
 # PARASITICS
-# One extraction, read for each corner on its own.
-define_process_corner -ext_model_index 0 X
-proc read_routed_parasitics {spef} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
+# The routed database was extracted in a session of its own, because
+# extraction rewrites the wires that the ECO keeps. Each corner reads the one
+# SPEF.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_before.spef
 }
-set spef $::env(RESULTS_DIR)/5_eco.spef
-read_routed_parasitics $spef
 
 proc eco_report {label} {
   set slew_pins [sta::max_slew_violation_count]
@@ -42,10 +46,30 @@ report_check_types -max_slew -violators
 if {$slew_pins == 0 && $hold_slack >= $hold_margin} {
   utl::info FLW 982 "eco: nothing to mend, the routed database is passed on unchanged"
   file copy -force $::env(RESULTS_DIR)/5_route_drt.odb $::env(RESULTS_DIR)/5_route.odb
+  file copy -force $::env(RESULTS_DIR)/5_eco_before.spef $::env(RESULTS_DIR)/5_eco.spef
   exit
 }
 
 # REPAIR
+# Each net's pins and each cell's master and place before the edits, so
+# that the nets the edits touch are known afterwards.
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]:[[$inst getMaster] getName]:[$inst getLocation]:[$inst getOrient]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set signatures [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set signatures [$net getName] [net_signature $net]
+  }
+}
 set_max_transition $slew_limit [current_design]
 remove_fillers
 set kept {}
@@ -163,31 +187,47 @@ foreach inst $kept {
 }
 check_placement -verbose
 
-# Every signal wire is routed again from the guides. Kept wires beside new
-# guides gave the detailed router 2.3 million markers in its first pass.
-set destroyed 0
+# WIRES
+# In the incremental mode only the nets that the edits touched lose their
+# wires: a new net, or a net whose pins, or whose cells' masters or places,
+# changed. Every other net keeps its wires and loses its guides, so that
+# track assignment and detailed routing work on the touched nets alone.
+set touched 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
+  set name [$net getName]
+  if {$route_mode eq "full" || ![dict exists $signatures $name]
+      || [dict get $signatures $name] ne [net_signature $net]} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr touched
+    if {$route_mode eq "incremental"} {
+      utl::info FLW 986 "eco: net $name is routed again"
+    }
   }
 }
-utl::info FLW 983 "eco: $destroyed nets to route again"
+utl::info FLW 983 "eco: $route_mode routing, $touched nets to route again"
 global_route -end_incremental
+if {$route_mode eq "incremental"} {
+  set kept_wires 0
+  set guided 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      $net clearGuides
+      incr kept_wires
+    } elseif {[llength [$net getGuides]] > 0} {
+      incr guided
+    }
+  }
+  utl::info FLW 987 "eco: $kept_wires nets keep their wires, $guided nets have guides"
+}
 
-# ROUTING
-set_thread_count $::env(NUM_CORES)
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-filler_placement $::env(FILL_CELLS)
-global_connect
-
-# Extraction drops the router's patches, so the database is written first.
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-read_routed_parasitics $spef
-eco_report after
-report_check_types -max_slew -violators
+# The edits and the guides go to the router's session through the database.
+orfs_write_db $::env(RESULTS_DIR)/5_eco_edit.odb

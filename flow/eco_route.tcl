@@ -1,0 +1,31 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_eco_edit.odb 5_route.sdc
+set ::clock_tree_built 1
+source $::env(SF_FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+# ROUTING
+set_thread_count $::env(NUM_CORES)
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+set violations [detailed_route_num_drvs]
+utl::info FLW 989 "eco: detailed routing left $violations violations"
+if {$violations > 0} {
+  utl::error FLW 991 "eco: $violations routing violations after the ECO"
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+# Extraction rewrites the wires, so the database is written first.
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_eco.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_eco.spef
+}
+set_max_transition 300 [current_design]
+utl::info FLW 981 [format "eco after: %d pins over the slew limit, worst hold %.1f ps, worst setup %.1f ps" \
+  [sta::max_slew_violation_count] [expr {[sta::worst_slack_cmd min] * 1e12}] \
+  [expr {[sta::worst_slack_cmd max] * 1e12}]]
+report_check_types -max_slew -violators
