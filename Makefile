@@ -320,23 +320,27 @@ signoff: final
 	exit $$status
 
 # VIEWS
-# Each timing view is written in a session of its own, because with both
-# corners loaded the fast view gets the slow clock-to-output.
+# A timing model is written for each mode and corner, each in a session of its
+# own, because with both corners loaded the fast model gets the slow
+# clock-to-output. The LEF comes with the first.
 VIEWS := $(FLOW_WORK)/views
 VIEWS_WORK := $(FLOW_WORK)/views_work
 
 views: final
 	rm -rf $(VIEWS) $(VIEWS_WORK)
 	@mkdir -p $(VIEWS)/constraints $(LOGS)
-	SF_DB=$(RESULTS)/6_final.odb SF_SPEF=$(RESULTS)/6_final.spef SF_CORNER=slow \
-	  SF_LIB=$(VIEWS)/sf_slice_slow.lib SF_LEF=$(VIEWS)/sf_slice.lef SF_WORK=$(VIEWS_WORK)/slow \
-	  $(OPENROAD) -no_init -exit scripts/views.tcl > $(LOGS)/views_slow.log 2>&1 \
-	  || { tail -30 $(LOGS)/views_slow.log; exit 1; }
-	SF_DB=$(RESULTS)/6_final.odb SF_SPEF=$(RESULTS)/6_final.spef SF_CORNER=fast \
-	  SF_LIB=$(VIEWS)/sf_slice_fast.lib SF_WORK=$(VIEWS_WORK)/fast \
-	  $(OPENROAD) -no_init -exit scripts/views.tcl > $(LOGS)/views_fast.log 2>&1 \
-	  || { tail -30 $(LOGS)/views_fast.log; exit 1; }
-	@grep -h "^views: " $(LOGS)/views_slow.log $(LOGS)/views_fast.log
+	lef=$(VIEWS)/sf_slice.lef; \
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    model=$${mode}_$$corner; \
+	    SF_DB=$(RESULTS)/6_final.odb SF_SPEF=$(RESULTS)/6_final.spef SF_MODE=$$mode SF_CORNER=$$corner \
+	      SF_LIB=$(VIEWS)/sf_slice_$$model.lib SF_LEF=$$lef SF_WORK=$(VIEWS_WORK)/$$model \
+	      $(OPENROAD) -no_init -exit scripts/views.tcl > $(LOGS)/views_$$model.log 2>&1 \
+	      || { tail -30 $(LOGS)/views_$$model.log; exit 1; }; \
+	    grep -h "^views: " $(LOGS)/views_$$model.log | grep -v ": read_liberty "; \
+	    lef=; \
+	  done; \
+	done
 	for mode in func shift; do \
 	  SF_DB=$(RESULTS)/6_final.odb SF_SPEF=$(RESULTS)/6_final.spef SF_MODE=$$mode \
 	    SF_SDC_OUT=$(VIEWS)/sf_slice_$$mode.sdc \
@@ -350,6 +354,17 @@ views: final
 	cp constraints/sf_slice_func.sdc constraints/sf_slice_shift.sdc constraints/sf_slice_environment.sdc \
 	  constraints/sf_slice_async.sdc $(VIEWS)/constraints/
 	SF_VIEWS=$(VIEWS) $(OPENROAD) -no_init -exit scripts/views_check.tcl
+
+# INTEGRATION TABLES
+# The pin and input-depth tables of the integration notes, written from the
+# views of the signed-off database. TABLE_RUN names that run in the tables.
+TABLE_RUN ?= make views in $(notdir $(CURDIR))
+integration-tables:
+	$(PYTHON_EXE) scripts/pin_table.py $(VIEWS)/sf_slice.lef doc/pins.rst --run "$(TABLE_RUN)"
+	SF_DB=$(RESULTS)/6_final.odb SF_SPEF=$(RESULTS)/6_final.spef SF_SDC=$(VIEWS)/sf_slice_func.sdc \
+	  SF_SLOW_LIB=$(VIEWS)/sf_slice_func_slow.lib SF_FAST_LIB=$(VIEWS)/sf_slice_func_fast.lib \
+	  SF_TABLE=doc/input_depth.rst SF_RUN="$(TABLE_RUN), at SS" \
+	  $(OPENROAD) -no_init -exit -threads 4 scripts/input_depth.tcl
 
 clean:
 	rm -rf $(FLOW_WORK) $(PLATFORM_COPY)

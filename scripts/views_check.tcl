@@ -7,7 +7,7 @@ set faults 0
 
 proc fault {message} {
   global faults
-  puts "views_check: $message"
+  puts "views_check: FAIL $message"
   incr faults
 }
 
@@ -19,10 +19,14 @@ proc contains {file pattern} {
 }
 
 # FILES
+set models {func_slow func_fast shift_slow shift_fast}
 set expected {
-  sf_slice.gds sf_slice.lef sf_slice.v sf_slice.spef sf_slice_slow.lib sf_slice_fast.lib
+  sf_slice.gds sf_slice.lef sf_slice.v sf_slice.spef
   constraints/sf_slice_func.sdc constraints/sf_slice_shift.sdc
   sf_slice_func.sdc sf_slice_shift.sdc
+}
+foreach model $models {
+  lappend expected sf_slice_$model.lib
 }
 foreach name $expected {
   if {![file exists $views/$name] || [file size $views/$name] == 0} {
@@ -87,100 +91,257 @@ foreach {mode scan_en} {func 0 shift 1} {
   }
 }
 
+# SCAN CHAIN CLOCKS
+# The chain of scan_in[i] and scan_out[i] runs on the clock that the shift
+# constraints give their port delays.
+set chain_clocks [dict create]
+set sdc $views/sf_slice_shift.sdc
+if {[file exists $sdc] && [file size $sdc] > 0} {
+  set in [open $sdc]
+  foreach line [split [read $in] \n] {
+    if {[regexp {^set_(?:input|output)_delay .*-clock \[get_clocks \{(\S+)\}\].*\[get_ports \{scan_(?:in|out)\[(\d+)\]\}\]$} \
+           $line -> clock chain]} {
+      dict lappend chain_clocks $chain $clock
+    }
+  }
+  close $in
+}
+if {[dict size $chain_clocks] == 0} {
+  fault "sf_slice_shift.sdc gives no scan_in or scan_out port a clock, so the scan arcs are not checked"
+}
+set scan_clocks {}
+dict for {chain clocks} $chain_clocks {
+  set clocks [lsort -unique $clocks]
+  if {[llength $clocks] != 1} {
+    fault "sf_slice_shift.sdc times the ports of chain $chain on [join $clocks { and }]"
+  }
+  dict set chain_clocks $chain [lindex $clocks 0]
+  lappend scan_clocks [lindex $clocks 0]
+}
+set scan_clocks [lsort -unique $scan_clocks]
+
 # TIMING MODELS
-# Every model must hold sf_slice with clk-to-output arcs and setup and hold
-# checks against clk. OpenSTA compares the arcs of a cell it has read before
-# with the new one and warns for every difference, which the counts below
-# already cover.
+# Every model must name its own library and hold sf_slice with clk-to-output
+# arcs and setup and hold checks against clk. The shift models must also give
+# every scan_in[i] and scan_en setup and hold against its chain's clock, and
+# every scan_out[i] a clock-to-output arc from it. OpenSTA compares the arcs of
+# a cell it has read before with the new one and warns for every difference,
+# which the counts below already cover.
 suppress_message STA 1111
-foreach corner {slow fast} {
-  set lib $views/sf_slice_$corner.lib
+set readable {}
+foreach model $models {
+  set lib $views/sf_slice_$model.lib
   if {![file exists $lib] || [file size $lib] == 0} {
     continue
   }
   if {[catch {read_liberty $lib} message]} {
-    fault "sf_slice_$corner.lib does not read: $message"
+    fault "sf_slice_$model.lib does not read: $message"
     continue
   }
-  set cell [get_lib_cells -quiet sf_slice_$corner/sf_slice]
+  if {[get_libs -quiet sf_slice_$model] eq ""} {
+    fault "sf_slice_$model.lib does not name its library sf_slice_$model"
+    continue
+  }
+  set cell [get_lib_cells -quiet sf_slice_$model/sf_slice]
   if {$cell eq ""} {
-    fault "sf_slice_$corner.lib has no cell sf_slice"
+    fault "sf_slice_$model.lib has no cell sf_slice"
     continue
   }
-  set counts [dict create "Reg Clk to Q" 0 setup 0 hold 0]
+  lappend readable $model
+
+  set counts [dict create]
+  set arcs [dict create]
   foreach arc_set [$cell timing_arc_sets] {
     set from [$arc_set from]
-    if {$from eq "NULL" || [$from bus_name] ne "clk"} {
+    if {$from eq "NULL"} {
       continue
     }
+    set clock [$from bus_name]
     set role [$arc_set role]
-    if {[dict exists $counts $role]} {
-      dict incr counts $role
+    dict incr counts "$clock $role"
+    dict set arcs [list [[$arc_set to] name] $clock $role] 1
+  }
+  foreach clock {clk cfg_clk} {
+    set line "views_check: sf_slice_$model.lib: $clock arcs"
+    foreach {role label} {{Reg Clk to Q} {to outputs} setup setup hold hold} {
+      set count 0
+      if {[dict exists $counts "$clock $role"]} {
+        set count [dict get $counts "$clock $role"]
+      }
+      append line " $count $label,"
+      if {$clock eq "clk" && $count == 0} {
+        fault "sf_slice_$model.lib has no $role arcs from clk"
+      }
+    }
+    puts [string trimright $line ,]
+  }
+
+  if {![string match shift_* $model]} {
+    continue
+  }
+  set missing 0
+  foreach port [get_lib_pins -quiet "sf_slice_$model/sf_slice/scan_*"] {
+    if {[regexp {^scan_(?:in|out)\[(\d+)\]$} [get_name $port] -> chain] && ![dict exists $chain_clocks $chain]} {
+      fault "sf_slice_$model.lib: [get_name $port] has no clock in sf_slice_shift.sdc"
+      incr missing
     }
   }
-  puts "views_check: sf_slice_$corner.lib: clk arcs [dict get $counts {Reg Clk to Q}] to outputs,\
-    [dict get $counts setup] setup, [dict get $counts hold] hold"
-  dict for {role count} $counts {
-    if {$count == 0} {
-      fault "sf_slice_$corner.lib has no $role arcs from clk"
+  dict for {chain clock} $chain_clocks {
+    set checks [list [list scan_in\[$chain\] $clock setup] [list scan_in\[$chain\] $clock hold] \
+                  [list scan_out\[$chain\] $clock {Reg Clk to Q}]]
+    foreach other [lsearch -all -inline -exact -not $scan_clocks $clock] {
+      foreach role {setup hold} {
+        if {[dict exists $arcs [list scan_in\[$chain\] $other $role]]} {
+          fault "sf_slice_$model.lib: scan_in\[$chain\] has a $role arc from $other, not only from $clock"
+        }
+      }
+    }
+    foreach check $checks {
+      if {![dict exists $arcs $check]} {
+        lassign $check pin from role
+        set kind [dict get {setup setup hold hold {Reg Clk to Q} clock-to-output} $role]
+        fault "sf_slice_$model.lib: $pin has no $kind arc from $from"
+        incr missing
+      }
+    }
+  }
+  foreach clock $scan_clocks {
+    foreach role {setup hold} {
+      if {![dict exists $arcs [list scan_en $clock $role]]} {
+        fault "sf_slice_$model.lib: scan_en has no $role arc from $clock"
+        incr missing
+      }
+    }
+  }
+  if {$missing == 0 && [dict size $chain_clocks] > 0} {
+    puts "views_check: sf_slice_$model.lib: [dict size $chain_clocks] chains with scan_in setup and hold,\
+      scan_out clock-to-output and scan_en setup and hold on [join $scan_clocks { and }]"
+  }
+}
+
+# ARC VALUES
+# First value of every table (least load for delays) by pin, related pin and
+# timing type, read from the text of each model that read above.
+proc first_values {lib} {
+  set found [dict create]
+  set in [open $lib]
+  set pin ""
+  set related ""
+  set key ""
+  set table ""
+  foreach line [split [read $in] \n] {
+    if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> name]} {
+      set pin $name
+    } elseif {[regexp {^\s*timing\(\)} $line]} {
+      set related ""
+      set key ""
+      set table ""
+    } elseif {[regexp {^\s*related_pin\s*:\s*"?([^";]+)"?} $line -> name]} {
+      set related $name
+    } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type]} {
+      set key [list $pin $related $type]
+    } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_constraint|fall_constraint)\(} $line -> table]} {
+    } elseif {$key ne "" && $table ne "" && [regexp {^\s*values\("\s*([-0-9.eE+]+)} $line -> value]} {
+      dict set found $key [string match *rise* $table] $value
+      set table ""
+    }
+  }
+  close $in
+  return $found
+}
+set values [dict create]
+foreach model $readable {
+  dict set values $model [first_values $views/sf_slice_$model.lib]
+  if {[dict size [dict get $values $model]] == 0} {
+    fault "sf_slice_$model.lib: no timing values could be read"
+  }
+}
+
+# SCAN PORT CHECKS
+# Worst setup and hold, rise or fall, that the shift models give the scan
+# inputs, for the record.
+foreach model {shift_slow shift_fast} {
+  if {![dict exists $values $model]} {
+    continue
+  }
+  foreach pattern {scan_in* scan_en} {
+    foreach clock $scan_clocks {
+      set line ""
+      foreach type {setup_rising hold_rising} {
+        set worst ""
+        dict for {key table} [dict get $values $model] {
+          lassign $key pin related arc_type
+          if {[string match $pattern $pin] && $related eq $clock && $arc_type eq $type} {
+            foreach value [dict values $table] {
+              if {$worst eq "" || $value > $worst} {
+                set worst $value
+              }
+            }
+          }
+        }
+        if {$worst ne ""} {
+          append line [format " %s %.1f ps," [lindex [split $type _] 0] $worst]
+        }
+      }
+      if {$line ne ""} {
+        puts "views_check: sf_slice_$model.lib: [string trimright $pattern *] against $clock,[string trimright $line ,]"
+      }
     }
   }
 }
 
 # CORNERS OF THE MODELS
 # With both corners loaded in one session, the fast model takes the slow
-# clock-to-output (99% to 100% of it on the routed block). Every output's
-# clock-to-output (rise, least load) must be under 80% of the slow model's;
-# models written one corner a session gave 63% at most.
-proc clock_to_output {lib} {
-  set found [dict create]
-  set in [open $lib]
-  set pin ""
-  set related ""
-  set want 0
-  foreach line [split [read $in] \n] {
-    if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> name]} {
-      set pin $name
-      set related ""
-    } elseif {[regexp {^\s*related_pin\s*:\s*"?([^";]+)"?} $line -> name]} {
-      set related $name
-    } elseif {[regexp {^\s*cell_rise\(} $line]} {
-      set want [expr {$related eq "clk"}]
-    } elseif {$want && [regexp {^\s*values\("\s*([-0-9.eE+]+)} $line -> value]} {
-      dict set found $pin $value
-      set want 0
-    }
+# clock-to-output (99% to 100% of it on the routed block). In each mode every
+# output's clock-to-output (rise, least load) must be under 80% of the slow
+# model's. Models written one corner a session gave 63% at most.
+foreach mode {func shift} {
+  if {![dict exists $values ${mode}_slow] || ![dict exists $values ${mode}_fast]} {
+    fault "clock-to-output of the $mode models not compared, because one of them did not read"
+    continue
   }
-  close $in
-  return $found
-}
-set slow_lib $views/sf_slice_slow.lib
-set fast_lib $views/sf_slice_fast.lib
-if {[file exists $slow_lib] && [file exists $fast_lib]} {
-  set slow [clock_to_output $slow_lib]
-  set fast [clock_to_output $fast_lib]
-  if {[dict size $slow] == 0 || [dict size $slow] != [dict size $fast]} {
-    fault "clock-to-output arcs: [dict size $slow] in the slow model, [dict size $fast] in the fast one"
+  set slow [dict filter [dict get $values ${mode}_slow] script {key table} {
+    expr {[lindex $key 2] eq "rising_edge" && [dict exists $table 1]}
+  }]
+  set fast [dict get $values ${mode}_fast]
+  if {[dict size $slow] == 0} {
+    fault "sf_slice_${mode}_slow.lib: no clock-to-output values"
+    continue
   }
   set worst_ratio 0
-  dict for {pin slow_delay} $slow {
-    if {![dict exists $fast $pin]} {
-      fault "$pin has a clock-to-output arc in the slow model only"
+  set worst_slow 0
+  set worst_fast 0
+  dict for {key table} $slow {
+    set pin [lindex $key 0]
+    set slow_delay [dict get $table 1]
+    if {![dict exists $fast $key 1]} {
+      fault "$pin has a clock-to-output arc in sf_slice_${mode}_slow.lib only"
       continue
     }
-    set ratio [expr {[dict get $fast $pin] / $slow_delay}]
+    set fast_delay [dict get $fast $key 1]
+    if {$slow_delay > $worst_slow} {
+      set worst_slow $slow_delay
+      set worst_slow_pin $pin
+    }
+    if {$fast_delay > $worst_fast} {
+      set worst_fast $fast_delay
+      set worst_fast_pin $pin
+    }
+    set ratio [expr {$fast_delay / $slow_delay}]
     if {$ratio > $worst_ratio} {
       set worst_ratio $ratio
       set worst_pin $pin
     }
     if {$ratio >= 0.8} {
-      fault [format "%s: fast clock-to-output %.1f ps is %.0f%% of the slow %.1f ps" \
-        $pin [dict get $fast $pin] [expr {$ratio * 100}] $slow_delay]
+      fault [format "%s: fast clock-to-output %.1f ps is %.0f%% of the slow %.1f ps in the %s models" \
+        $pin $fast_delay [expr {$ratio * 100}] $slow_delay $mode]
     }
   }
   if {$worst_ratio > 0} {
-    puts [format "views_check: fast clock-to-output at most %.0f%% of the slow (%s), over %d outputs" \
-      [expr {$worst_ratio * 100}] $worst_pin [dict size $slow]]
+    puts [format "views_check: %s: fast clock-to-output at most %.0f%% of the slow (%s), over %d outputs" \
+      $mode [expr {$worst_ratio * 100}] $worst_pin [dict size $slow]]
+    puts [format "views_check: %s: worst clock-to-output %.1f ps slow (%s), %.1f ps fast (%s)" \
+      $mode $worst_slow $worst_slow_pin $worst_fast $worst_fast_pin]
   }
 }
 
@@ -188,4 +349,4 @@ if {$faults > 0} {
   puts "views_check: $faults faults"
   exit 1
 }
-puts "views_check: every view is present and both timing models hold the clk arcs"
+puts "views_check: every view is present and the four timing models hold their arcs"
