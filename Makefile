@@ -237,21 +237,40 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done FORCE
 
 # eco_pass MODE SUFFIX: the edits, then the routing unless there was nothing
 # to mend
+ECO_PINS := $(abspath $(RESULTS))/5_eco_reroute_pins.txt
 define eco_pass
-SF_ECO_ROUTE=$(1) $(ORFS) RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco$(2) run && \
+SF_ECO_ROUTE=$(1) SF_ECO_REROUTE_PINS=$(ECO_PINS) $(ORFS) RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco$(2) run && \
   { grep -q "FLW-0982" $(LOGS)/5_4_eco$(2).log \
     || $(ORFS) RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=5_4_eco_route$(2) run; }
 endef
 
+# The incremental routing gets ECO_ROUNDS tries. After each DRT-1231 (a kept
+# pin without an access point) the pin that the router names is added to
+# $(ECO_PINS), and its net is routed again in the next try. A try that names
+# a pin already listed, or fails in another way, ends the tries.
+ECO_ROUNDS ?= 4
 run-eco:
-	rm -f $(REPORTS)/eco_route.txt $(LOGS)/5_4_eco*.log
+	rm -f $(REPORTS)/eco_route.txt $(LOGS)/5_4_eco*.log $(ECO_PINS)
+	touch $(ECO_PINS)
 	$(ORFS) RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=5_4_eco_extract run
 	@grep -q "FLW-0980" $(LOGS)/5_4_eco_extract.log || { echo "eco: the extraction did not finish"; exit 1; }
-	@if $(call eco_pass,incremental,); then \
-	  echo "eco_route: incremental" > $(REPORTS)/eco_route.txt; \
+	@done_incremental=0; reason=""; round=1; \
+	while [ $$round -le $(ECO_ROUNDS) ]; do \
+	  if $(call eco_pass,incremental,_try$$round); then done_incremental=1; break; fi; \
+	  reason=$$(cat $(LOGS)/5_4_eco_try$$round.log $(LOGS)/5_4_eco_route_try$$round.log 2>/dev/null | grep -E "^\[ERROR" | head -1); \
+	  echo "eco_route: try $$round failed: $$reason"; \
+	  pin=$$(printf '%s\n' "$$reason" | sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p'); \
+	  if [ -z "$$pin" ] || grep -qxF -- "$$pin" $(ECO_PINS); then break; fi; \
+	  printf '%s\n' "$$pin" >> $(ECO_PINS); \
+	  round=$$((round + 1)); \
+	done; \
+	pins=$$(wc -l < $(ECO_PINS)); \
+	if [ $$done_incremental = 1 ]; then \
+	  echo "eco_route: incremental, try $$round, with the nets of $$pins pins named by DRT-1231 routed again" > $(REPORTS)/eco_route.txt; \
+	  sed 's/^/eco_route: pin routed again: /' $(ECO_PINS) >> $(REPORTS)/eco_route.txt; \
 	else \
-	  reason=$$(cat $(LOGS)/5_4_eco.log $(LOGS)/5_4_eco_route.log 2>/dev/null | grep -E "^\[ERROR" | head -1); \
-	  echo "eco_route: full, because the incremental routing failed: $$reason" > $(REPORTS)/eco_route.txt; \
+	  echo "eco_route: full, because the incremental routing failed after $$round tries: $$reason" > $(REPORTS)/eco_route.txt; \
+	  sed 's/^/eco_route: pin routed again: /' $(ECO_PINS) >> $(REPORTS)/eco_route.txt; \
 	  cat $(REPORTS)/eco_route.txt; \
 	  $(call eco_pass,full,_full) || exit 1; \
 	fi

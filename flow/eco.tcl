@@ -192,6 +192,44 @@ check_placement -verbose
 # wires: a new net, or a net whose pins, or whose cells' masters or places,
 # changed. Every other net keeps its wires and loses its guides, so that
 # track assignment and detailed routing work on the touched nets alone.
+#
+# The detailed router can stop on an untouched pin that has no access point
+# with the kept wires in place (DRT-1231). The stage then runs again with
+# that pin in SF_ECO_REROUTE_PINS, one pin a line as the router names it,
+# and the pin's net is routed again as well. Its pin is disconnected and
+# connected again, so that the incremental global route gives the net new
+# guides.
+set reroute [dict create]
+if {[info exists ::env(SF_ECO_REROUTE_PINS)] && [file exists $::env(SF_ECO_REROUTE_PINS)]} {
+  set stream [open $::env(SF_ECO_REROUTE_PINS)]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  foreach line $lines {
+    set line [string trim $line]
+    if {$line eq ""} {
+      continue
+    }
+    set cut [string last "/" $line]
+    set term_name [string range $line [expr {$cut + 1}] end]
+    set inst_name [string range $line 0 [expr {$cut - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$cut < 1 || $inst eq "NULL"} {
+      utl::error FLW 994 "eco: pin $line of SF_ECO_REROUTE_PINS not found"
+    }
+    set iterm [$inst findITerm $term_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      utl::error FLW 994 "eco: pin $line of SF_ECO_REROUTE_PINS has no net"
+    }
+    set net [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    dict set reroute [$net getName] $line
+    utl::info FLW 988 "eco: net [$net getName] of pin $line is routed again"
+  }
+}
 set touched 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
@@ -199,7 +237,8 @@ foreach net [$block getNets] {
   }
   set name [$net getName]
   if {$route_mode eq "full" || ![dict exists $signatures $name]
-      || [dict get $signatures $name] ne [net_signature $net]} {
+      || [dict get $signatures $name] ne [net_signature $net]
+      || [dict exists $reroute $name]} {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
@@ -227,6 +266,11 @@ if {$route_mode eq "incremental"} {
     }
   }
   utl::info FLW 987 "eco: $kept_wires nets keep their wires, $guided nets have guides"
+  foreach name [dict keys $reroute] {
+    if {[llength [[$block findNet $name] getGuides]] == 0} {
+      utl::error FLW 995 "eco: net $name, to be routed again, has no guides"
+    }
+  }
 }
 
 # The edits and the guides go to the router's session through the database.
