@@ -39,7 +39,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: all platform check-memories synth floorplan place early check-floorplan floorplan-faults ci model xcheck mutant-equivalence \
         run-synth run-floorplan run-place synth-ways place-report image cts route final gds views signoff \
-        run-cts run-route run-eco eco run-vt vt run-final clock-report scan-shift routed-image integration-tables \
+        run-cts run-route run-eco eco run-vt vt run-final clock-report scan-shift routed-image integration-tables model-derate-probe \
         clean FORCE
 
 all: place
@@ -373,6 +373,16 @@ views: final
 	cp constraints/sf_slice_func.sdc constraints/sf_slice_shift.sdc constraints/sf_slice_environment.sdc \
 	  constraints/sf_slice_async.sdc $(VIEWS)/constraints/
 	SF_VIEWS=$(VIEWS) $(OPENROAD) -no_init -exit scripts/views_check.tcl
+
+# PROBE
+# Whether write_timing_model carries the constraints' timing derates: the
+# func model at the slow corner written with and without them, compared.
+model-derate-probe: final
+	@rm -rf $(FLOW_WORK)/model_derate_probe && mkdir -p $(FLOW_WORK)/model_derate_probe $(LOGS)
+	SF_DB=$(RESULTS)/6_final.odb SF_SPEF=$(RESULTS)/6_final.spef SF_WORK=$(FLOW_WORK)/model_derate_probe \
+	  $(OPENROAD) -no_init -exit scripts/model_derate_probe.tcl > $(LOGS)/model_derate_probe.log 2>&1 \
+	  || { tail -30 $(LOGS)/model_derate_probe.log; exit 1; }
+	@grep "^model_derate_probe:" $(LOGS)/model_derate_probe.log
 
 # INTEGRATION TABLES
 # The pin and input-depth tables of the integration notes, written from the
