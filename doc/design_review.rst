@@ -3,9 +3,10 @@ Design review
 
 The plan was reviewed against the requirements before any design work, by
 working concrete cases through it. A second reading of the plan later added five
-cases, and the models and the bench found two more. Each row gives the failing case, its severity, the fix now in the
-specification or the reason for none, and the bench run or flow run that covers
-it. Bench runs are named by their plusargs.
+cases, the models and the bench found two more, and a reading of the routed
+block's flow and notes found three. Each row gives the failing case, its
+severity, the fix now in the specification or the reason for none, and the
+bench run or flow run that covers it. Bench runs are named by their plusargs.
 
 First review
 ------------
@@ -157,3 +158,61 @@ Second review and later findings
      - Walk pacing: under traffic a walk step every 32 cycles, starvation limit
        31.
      - ``test=workload`` (requests_per_cycle, drain_loaded_cycles)
+
+Findings on the routed block
+----------------------------
+
+These were found by reading the flow, the integration notes and the run records
+of the first full sign-off, before the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 17
+     - The flow derived the outline from ``CORE_UTILIZATION`` on every run, so
+       any change to the netlist moved the die, the pins and the grid, while the
+       integration notes called the outline fixed at RTL freeze.
+     - medium
+     - The freeze die and core go to the flow as ``DIE_AREA`` and
+       ``CORE_AREA``. The floorplan check holds the placed and final databases to
+       that outline and to 1.4:1, reports the freeze netlist's utilization of the
+       core, and fails if ``CORE_UTILIZATION`` is set. The limits hold the die
+       area as a goal.
+     - ``make check-floorplan`` (CI and ``make signoff``); ``make
+       floorplan-faults`` (three bad outlines, each caught); the ``signoff`` goal
+       ``die_area_um2``
+   * - 18
+     - The integration notes said that ``req_*`` go straight to or from a flop,
+       but the worst setup path at SS runs from ``req_addr[15]`` through an XOR
+       and an AND tree into ``u_binv_table.gen_head[1].loaded_low[31]``.
+     - medium
+     - The integration notes list every input that passes through logic before
+       its first flop, with its depth and the setup that the models give it. The
+       RTL stays frozen, because every such input meets its budget in the
+       block's own timing.
+     - ``make integration-tables`` (``scripts/input_depth.tcl`` on the final
+       database and the models)
+   * - 19
+     - The ECO routed every signal net again, about 45 minutes, to place one
+       hold buffer, so no wire of the routed database survived it.
+     - medium
+     - The routed database is extracted in a session of its own, because
+       extraction rewrote the kept wires in memory. Only the nets that the edits
+       touch are routed again; a kept pin that the router names without an
+       access point (DRT-1231) has its net routed again in a further try. When
+       the incremental routing still ends with violations, the stage routes
+       every signal net and says so in ``eco_route.txt``. Not closed: with the
+       kept wires the router left violations around the clock root, so the
+       release's ECO fell back to the full route. A trial after the release run
+       that also routed again the 14 nets with a non-default rule routed clean
+       in 17 minutes with 60,400 nets' wires kept; the stage does not do that
+       yet.
+     - run record "Fixed outline, ECO routing and the release run" (the ECO
+       stage of ``make signoff`` of 2eb8832, its ``eco_route.txt`` and router
+       lines, and the trial)

@@ -454,14 +454,13 @@ Verification
 Known weaknesses
 ----------------
 
-- Hold at the fast corner has 6.7 ps of slack on a path from the ``scan_in[2]``
+- Hold at the fast corner has 7.3 ps of slack on a path from the ``scan_in[2]``
   port, whose input delay the top sets, and 10.7 ps between registers (run
-  record "Threshold-voltage swap after the ECO"). Flat timing at a top level
-  can read hold inside a block a few picoseconds worse than the block alone.
-  Setup at the slow corner has 29.9 ps, after 302 cells of the near-critical
-  paths were swapped to SLVT on the routed database; before the swap it had
-  0.7 ps (the back-invalidation table's write pointer into a loaded flag of its
-  first head).
+  record "Fixed outline, ECO routing and the release run"). Flat timing at a
+  top level can read hold inside a block a few picoseconds worse than the block
+  alone. Setup at the slow corner has 30.5 ps, after 316 cells of the
+  near-critical paths were swapped to SLVT on the routed database; before the
+  swap it had 7.6 ps.
 
 - The register port's handshake has one acknowledge level. A clk-domain reset
   that arrives while an access is being acknowledged can make the clk side
@@ -474,3 +473,17 @@ Known weaknesses
   and double errors are specified.
 - The bench's rate figure moves by about 0.005 between seeds, and by a similar
   amount between functionally identical builds of the same seed.
+- The ECO stage cannot yet keep the routed wires. In the release run, its
+  incremental routing got past the missing access point (DRT-1231) by routing
+  the named pin's net again, but then left violations around the root of the
+  register clock tree that the router could not clear, so the stage routed
+  every signal net again (run record "Fixed outline, ECO routing and the
+  release run"). A metal-only change after the release keeps the cells and
+  their places but not the wires.
+- The timing models leave the top more input margin than the block's own timing
+  of the same budget, 5 to 42 ps depending on the port (for ``req_addr``
+  56.2 ps against 30.5 ps at SS), and their setup and hold constraints are
+  scalars that do not follow the input transition. One cause is found:
+  ``write_timing_model`` does not apply the constraints' timing derates
+  (``make model-derate-probe``). The integration notes tell the top to budget
+  by the block's own slack.

@@ -23,3 +23,5 @@ freeze_eco_patchless,6_final,,,,,,,7878+ routing markers,26583,,,ECO database wr
 freeze_signoff,6_final,0.7,0.0,6.7,0,,,0 judged (31568 stock-rule markers),26583,8099.6,57.3,make signoff of f2968ef with the ECO (one hold buffer; every signal net routed again); SIGNOFF PASS with 28 checks passed; IR drop 1.07% VDD and 1.02% VSS
 vt_swap_signoff,6_final,29.9,0.0,6.7,0,,,0 judged (31568 stock-rule markers),26583,8099.6,57.3,302 cells on setup paths under 30 ps swapped from LVT to SLVT on the ECO database without rerouting; make signoff of c467949 from the ECO stage on; SIGNOFF PASS with 28 checks passed; SLVT 2.3%
 final_full_signoff,6_final,29.9,0.0,6.7,0,,,0 judged (31568 stock-rule markers),26583,8099.6,57.3,make signoff of 49406fa in a fresh clone with an empty build folder on eight threads (2 h 47 min); ECO one hold buffer; 302 cells swapped to SLVT; SIGNOFF PASS with 29 checks passed (record 20 of 20); figures equal to the c467949 run
+release_signoff,6_final,30.5,0.0,7.3,0,,,0 judged (31516 stock-rule markers),26583,8099.6,57.3,make signoff of 2eb8832 in a clean clone with an empty build folder on eight threads on the fixed outline; ECO tried incremental routing twice (DRT-1231 then 169 violations around the clock root) and routed in full; 316 cells swapped to SLVT; SIGNOFF PASS with 28 checks passed and the die_area_um2 goal; release 1.0
+eco_ndr_trial,5_4_eco,2.2,,8.0,,,,0 router violations,26583,,,incremental ECO on a copy of the release run's routed database with the 14 nets that carry a non-default rule routed again: 60400 nets kept their wires and detailed routing ended clean in 3 iterations and 17 min; figures before the SLVT swap; not signed off

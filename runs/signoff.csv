@@ -9,11 +9,11 @@ sf_slice,core_area_um2,26583
 sf_slice,die_area_um2,27970.9
 sf_slice,excepted_endpoints,792
 sf_slice,exceptions,10
-sf_slice,hold_slack_ns,0.006743
+sf_slice,hold_slack_ns,0.007338
 sf_slice,max_delays_ns,16.111
 sf_slice,period_ns,1.111
-sf_slice,power_mw,81.9318
-sf_slice,setup_slack_ns,0.029916
+sf_slice,power_mw,81.9369
+sf_slice,setup_slack_ns,0.030537
 sf_slice,synth_cells,56681
 sf_slice,timed_endpoints,32420
-sf_slice,wire_length_um,412790
+sf_slice,wire_length_um,412664
