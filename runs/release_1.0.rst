@@ -93,5 +93,7 @@ Not run or not closed
 - The timing models do not carry the constraints' derates (``make
   model-derate-probe``); the integration notes give the block's own slack to
   budget by.
-- CI (``make ci``) passed on a clean clone of 2eb8832 in 755 s; it was not run
-  again on the documentation commits that follow.
+- CI (``make ci`` through ``.ci/run``, with ``CI=true`` and an empty home)
+  passed on a clean clone of 2eb8832 in 755 s and on one of 51ea3ef, which adds
+  the probe and the documents, in 774 s. It was not run on the commit that adds
+  this line.
