@@ -123,7 +123,8 @@ run-floorplan:
 floorplan: $(STAMPS)/floorplan.done
 
 # PLACEMENT
-PLACE_HOOKS := flow/pin_place.tcl flow/scan_stitch.tcl flow/place_supply.tcl scripts/check_supply.tcl
+PLACE_HOOKS := flow/pin_place.tcl flow/global_place_finish.tcl flow/scan_stitch.tcl flow/port_buffers.tcl \
+  flow/place_supply.tcl scripts/check_supply.tcl
 
 $(STAMPS)/place.hash: $(STAMPS)/floorplan.hash FORCE
 	@scripts/stage_hash.sh $@ $< $(PLACE_HOOKS) flow/config.mk@PLACEMENT

@@ -50,7 +50,8 @@ export POST_PDN_TCL = $(SF_ROOT)/scripts/check_supply.tcl
 # PLACEMENT
 export PLACE_DENSITY = 0.62
 export PRE_IO_PLACEMENT_TCL = $(SF_ROOT)/flow/pin_place.tcl
-export POST_GLOBAL_PLACE_TCL = $(SF_ROOT)/flow/scan_stitch.tcl
+export SF_FLOW_DIR = $(SF_ROOT)/flow
+export POST_GLOBAL_PLACE_TCL = $(SF_ROOT)/flow/global_place_finish.tcl
 export POST_DETAIL_PLACE_TCL = $(SF_ROOT)/flow/place_supply.tcl
 
 # CLOCK TREE

@@ -325,6 +325,123 @@ foreach bterm [$block getBTerms] {
 verdict [expr {[llength $pin_faults] == 0}] pin_sides \
   [expr {[llength $pin_faults] ? [join [lrange $pin_faults 0 9] "; "] : "every port on its edge"}]
 
+# PIN ORDER
+# Along each edge, south to north or west to east: the interfaces in the
+# order of the plan's list, each one contiguous, its ports in the list's
+# order and every bus from bit 0 up.
+proc bus_ports {names} {
+  set ports {}
+  foreach name $names {
+    set bits {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      if {[regexp "^${name}(\\\[(\[0-9\]+)\\\])?\$" [$bterm getName] -> - index]} {
+        lappend bits [list [expr {$index eq "" ? -1 : $index}] [$bterm getName]]
+      }
+    }
+    foreach bit [lsort -integer -index 0 $bits] {
+      lappend ports [lindex $bit 1]
+    }
+  }
+  return $ports
+}
+set edge_plan [dict create \
+  south [bus_ports {clk rst_n scan_en scan_in scan_out}] \
+  east [bus_ports {req_valid req_ready req_addr req_opcode req_cluster req_id \
+                   rsp_valid rsp_hit rsp_unique rsp_presence rsp_id slice_id}] \
+  north [bus_ports {binv_valid binv_ready binv_addr binv_mask binv_ack}] \
+  west [bus_ports {cfg_clk cfg_rst_n cfg_req cfg_ack cfg_write cfg_addr cfg_wdata cfg_rdata}]]
+set on_edge [dict create south {} east {} north {} west {}]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set place [pin_place $bterm]
+  if {$place eq ""} {
+    continue
+  }
+  lassign $place x y
+  set edge [pin_edge $x $y $die]
+  if {[dict exists $on_edge $edge]} {
+    dict lappend on_edge $edge [list [expr {$edge in {east west} ? $y : $x}] [$bterm getName]]
+  }
+}
+set order_faults {}
+set least_pitch ""
+foreach edge {south east north west} {
+  set sorted [lsort -integer -index 0 [dict get $on_edge $edge]]
+  set found {}
+  set previous ""
+  foreach entry $sorted {
+    lappend found [lindex $entry 1]
+    if {$previous ne ""} {
+      set step [expr {[lindex $entry 0] - $previous}]
+      if {$least_pitch eq "" || $step < $least_pitch} {
+        set least_pitch $step
+      }
+    }
+    set previous [lindex $entry 0]
+  }
+  set planned [dict get $edge_plan $edge]
+  if {$found ne $planned} {
+    set index 0
+    while {[lindex $found $index] eq [lindex $planned $index]} {
+      incr index
+    }
+    lappend order_faults "$edge edge: [expr {[lindex $found $index] eq "" ? "nothing" : [lindex $found $index]}] where [expr {[lindex $planned $index] eq "" ? "nothing" : [lindex $planned $index]}] is planned"
+  }
+}
+verdict [expr {[llength $order_faults] == 0}] pin_order \
+  [expr {[llength $order_faults] ? [join $order_faults "; "] : "every interface contiguous and in the plan's order, every bus from bit 0 up"}]
+set pitch_floor 96
+verdict [expr {$least_pitch ne "" && $least_pitch >= $pitch_floor}] pin_pitch \
+  "least pitch between signal pins [expr {$least_pitch eq "" ? "unknown" : [um $least_pitch]}] um (at least [um $pitch_floor])"
+
+# PORT BUFFERS
+# Every signal input drives one buffer and every output is driven by one,
+# within reach of its pin. Inputs that drive nothing are counted.
+set buffer_reach 5.0
+set clock_ports {clk cfg_clk}
+set buffer_faults {}
+set buffered 0
+set unread 0
+set farthest 0.0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if {[$bterm getSigType] in {POWER GROUND} || $name in $clock_ports} {
+    continue
+  }
+  if {$net eq "NULL"} {
+    lappend buffer_faults "$name has no net"
+    continue
+  }
+  set pins [$net getITerms]
+  if {[$bterm getIoType] eq "INPUT" && [llength $pins] == 0} {
+    incr unread
+    continue
+  }
+  if {[llength $pins] != 1 || [llength [$net getBTerms]] != 1} {
+    lappend buffer_faults "$name meets [llength $pins] cell pins"
+    continue
+  }
+  set inst [[lindex $pins 0] getInst]
+  if {![string match "BUF*" [[$inst getMaster] getName]]} {
+    lappend buffer_faults "$name meets a [[$inst getMaster] getName]"
+    continue
+  }
+  lassign [pin_place $bterm] x y
+  set box [$inst getBBox]
+  set distance [um [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]]
+  set farthest [expr {max($farthest, $distance)}]
+  if {$distance > $buffer_reach} {
+    lappend buffer_faults "$name's buffer [$inst getName] is [format %.1f $distance] um from the pin"
+  }
+  incr buffered
+}
+verdict [expr {[llength $buffer_faults] == 0 && $buffered > 0}] port_buffers \
+  [expr {[llength $buffer_faults] ? [join [lrange $buffer_faults 0 9] "; "] : \
+    "$buffered signal ports meet one buffer each, the farthest [format %.1f $farthest] um from its pin (limit $buffer_reach); $unread inputs drive nothing"}]
+
 # ROUTING LAYERS
 set top_level [[$tech findLayer $signal_layer_max] getRoutingLevel]
 set max_setting [$tech findLayer [dict get $settings MAX_ROUTING_LAYER]]

@@ -1,5 +1,6 @@
 #!/bin/sh
-# Runs the floorplan check on three bad outlines, each of which must fail.
+# Runs the floorplan check on three bad outlines and a bus out of order, each
+# of which must fail.
 set -u
 db=$1
 synth=$2
@@ -22,10 +23,17 @@ if [ ! -s "$work/wide_die.odb" ]; then
   exit 1
 fi
 
+SF_DB_IN=$db SF_DB_OUT=$work/bus_out_of_order.odb "$openroad" -no_init -exit tests/cases/bus_out_of_order.tcl \
+  > "$work/bus_out_of_order_build.log" 2>&1
+if [ ! -s "$work/bus_out_of_order.odb" ]; then
+  echo "floorplan_faults: FAIL the database with a bus out of order was not written"
+  exit 1
+fi
+
 # EACH MUST FAIL
 faults=0
 for case in "die_setting $db $work/die_setting.mk" "utilization_setting $db $work/utilization_setting.mk" \
-            "wide_die $work/wide_die.odb flow/config.mk"; do
+            "wide_die $work/wide_die.odb flow/config.mk" "bus_out_of_order $work/bus_out_of_order.odb flow/config.mk"; do
   set -- $case
   SF_DB=$2 SF_CONFIG=$3 SF_SYNTH=$synth "$openroad" -no_init -exit scripts/check_floorplan.tcl > "$work/$1.log" 2>&1
   status=$?
@@ -38,4 +46,4 @@ for case in "die_setting $db $work/die_setting.mk" "utilization_setting $db $wor
   fi
 done
 [ $faults -eq 0 ] || exit 1
-echo "floorplan_faults: every bad outline was caught"
+echo "floorplan_faults: every bad outline and the bus out of order were caught"
