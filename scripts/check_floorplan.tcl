@@ -419,7 +419,7 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match "DFFHQN*" $master]} {
     incr left_plain
-  } elseif {[string match "SDFH*" $master]} {
+  } elseif {[string match "SDFH*" $master] && ![string match "spare_*" [$inst getName]]} {
     dict set scan_flops $inst 0
   }
 }
@@ -507,6 +507,199 @@ if {[tcl::mathfunc::max {*}$clk_lengths] - [tcl::mathfunc::min {*}$clk_lengths] 
 }
 verdict [expr {[llength $chain_faults] == 0}] scan_chains \
   [expr {[llength $chain_faults] ? [join [lrange $chain_faults 0 9] "; "] : "lengths $lengths"}]
+
+# SPARE CELLS
+# Groups stand on 9 columns (the channels, the macro spans and three across
+# the east strip) and 9 rows at 15.3 um. Over the macro spans (columns 1, 3
+# and 5) only the centre band rows 3 to 5 hold a group. Spares that a fix has
+# taken are listed in spare_used and are exempt from the tie, output and
+# dont_touch items.
+set spare_columns {6.052 28.772 53.492 78.212 102.932 119.292 140.560 162.377 184.194}
+set spare_band_columns {1 3 5}
+set spare_band_rows {3 4 5}
+set spare_rows 9
+set spare_row_pitch 15.3
+set spare_kinds {
+  tie   TIELOx1_ASAP7_75t_L
+  nand2 NAND2x1_ASAP7_75t_L
+  nor2  NOR2x1_ASAP7_75t_L
+  inv   INVx1_ASAP7_75t_L
+  buf   BUFx2_ASAP7_75t_L
+  aoi21 AOI21x1_ASAP7_75t_L
+  oai21 OAI21x1_ASAP7_75t_L
+  ao22  AO22x1_ASAP7_75t_L
+  sdfh  SDFHx1_ASAP7_75t_L
+}
+set spare_group_reach 5.0 ;# um, grid point to each cell of its group
+set spare_area_reach 16.0 ;# um, any free point of the core to a group
+set spare_used {}
+
+set spare_points [dict create]
+for {set row 0} {$row < $spare_rows} {incr row} {
+  for {set column 0} {$column < [llength $spare_columns]} {incr column} {
+    if {$column in $spare_band_columns && $row ni $spare_band_rows} {
+      continue
+    }
+    dict set spare_points "spare_c${column}_r${row}" \
+      [list [lindex $spare_columns $column] [expr {[um [$core yMin]] + ($row + 0.5) * $spare_row_pitch}]]
+  }
+}
+
+set spare_found [dict create]
+set spare_masters [dict create]
+set spare_strays {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(spare_c[0-9]+_r[0-9]+)_([a-z0-9]+)$} [$inst getName] -> group kind]} {
+    continue
+  }
+  if {![dict exists $spare_points $group] || ![dict exists $spare_kinds $kind]} {
+    lappend spare_strays [$inst getName]
+    continue
+  }
+  dict set spare_found "${group}_$kind" $inst
+  dict incr spare_masters [[$inst getMaster] getName]
+}
+
+set count_faults {}
+dict for {kind master_name} $spare_kinds {
+  set count [expr {[dict exists $spare_masters $master_name] ? [dict get $spare_masters $master_name] : 0}]
+  if {$count != [dict size $spare_points]} {
+    lappend count_faults "$count $master_name, not [dict size $spare_points]"
+  }
+}
+if {[llength $spare_strays]} {
+  lappend count_faults "[llength $spare_strays] spares off the grid, e.g. [lindex $spare_strays 0]"
+}
+verdict [expr {[llength $count_faults] == 0}] spare_count \
+  [expr {[llength $count_faults] ? [join $count_faults "; "] : \
+           "[dict size $spare_found] cells in [dict size $spare_points] groups of [dict size $spare_kinds]"}]
+
+set group_faults {}
+set tie_faults {}
+set touch_faults {}
+set output_faults {}
+set grid_faults {}
+set spare_centres {}
+dict for {group point} $spare_points {
+  lassign $point point_x point_y
+  set complete 1
+  set sum_x 0.0
+  set sum_y 0.0
+  set tie_net "NULL"
+  if {[dict exists $spare_found ${group}_tie]} {
+    set tie_net [[[dict get $spare_found ${group}_tie] findITerm L] getNet]
+  }
+  dict for {kind master_name} $spare_kinds {
+    set name ${group}_$kind
+    if {![dict exists $spare_found $name]} {
+      lappend group_faults "$name is missing"
+      set complete 0
+      continue
+    }
+    set inst [dict get $spare_found $name]
+    if {[[$inst getMaster] getName] ne $master_name} {
+      lappend group_faults "$name is a [[$inst getMaster] getName]"
+      set complete 0
+    }
+    set box [$inst getBBox]
+    set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    if {hypot($x - $point_x, $y - $point_y) > $spare_group_reach} {
+      lappend grid_faults [format "%s is %.1f um from (%.3f, %.3f)" $name [expr {hypot($x - $point_x, $y - $point_y)}] $point_x $point_y]
+    }
+    if {$name in $spare_used} {
+      set complete 0
+      continue
+    }
+
+    # Unused spare
+    if {$kind eq "sdfh" ? [$inst isDoNotTouch] : ![$inst isDoNotTouch]} {
+      lappend touch_faults "$name [expr {[$inst isDoNotTouch] ? "is" : "is not"}] dont_touch"
+    }
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {[$mterm getIoType] eq "INPUT"} {
+        if {$tie_net eq "NULL" || $net ne $tie_net} {
+          lappend tie_faults "$name/[$mterm getName] is not on the tie net of $group"
+          set complete 0
+        }
+      } elseif {$kind ne "tie" && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend output_faults "$name/[$mterm getName] drives [$net getName]"
+        set complete 0
+      }
+    }
+  }
+  if {$tie_net ne "NULL"} {
+    if {[llength [$tie_net getBTerms]] > 0} {
+      lappend tie_faults "[$tie_net getName] reaches a port"
+    }
+    foreach iterm [$tie_net getITerms] {
+      if {![string match "${group}_*" [[$iterm getInst] getName]]} {
+        lappend tie_faults "[$tie_net getName] also ties [[$iterm getInst] getName]"
+      }
+    }
+  }
+  if {$complete} {
+    set members [dict size $spare_kinds]
+    lappend spare_centres [list [expr {$sum_x / $members}] [expr {$sum_y / $members}]]
+  }
+}
+verdict [expr {[llength $group_faults] == 0}] spare_groups \
+  [expr {[llength $group_faults] ? [join [lrange $group_faults 0 9] "; "] : \
+           "every group has its [join [dict keys $spare_kinds] ", "]"}]
+verdict [expr {[llength $tie_faults] == 0}] spare_ties \
+  [expr {[llength $tie_faults] ? [join [lrange $tie_faults 0 9] "; "] : \
+           "every input of an unused spare is on its group's own tie net"}]
+verdict [expr {[llength $touch_faults] == 0}] spare_dont_touch \
+  [expr {[llength $touch_faults] ? [join [lrange $touch_faults 0 9] "; "] : \
+           "dont_touch on every unused spare but the flops, which are free"}]
+verdict [expr {[llength $output_faults] == 0}] spare_outputs \
+  [expr {[llength $output_faults] ? [join [lrange $output_faults 0 9] "; "] : "no unused spare drives a net"}]
+verdict [expr {[llength $grid_faults] == 0}] spare_grid \
+  [expr {[llength $grid_faults] ? "[llength $grid_faults] cells: [join [lrange $grid_faults 0 4] "; "]" : \
+           "every cell within $spare_group_reach um of its group's grid point"}]
+
+# Reach, sampled every 2 um over the core outside the macros' keep-outs
+set fences {}
+foreach macro $macros {
+  set box [$macro getBBox]
+  lappend fences [list [expr {[um [$box xMin]] - $keep_out}] [expr {[um [$box yMin]] - $keep_out}] \
+                    [expr {[um [$box xMax]] + $keep_out}] [expr {[um [$box yMax]] + $keep_out}]]
+}
+set reach_worst 0.0
+set reach_point ""
+for {set x [expr {[um [$core xMin]] + 1.0}]} {$x < [um [$core xMax]]} {set x [expr {$x + 2.0}]} {
+  for {set y [expr {[um [$core yMin]] + 1.0}]} {$y < [um [$core yMax]]} {set y [expr {$y + 2.0}]} {
+    set free 1
+    foreach fence $fences {
+      lassign $fence left bottom right top
+      if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+        set free 0
+        break
+      }
+    }
+    if {!$free} {
+      continue
+    }
+    set nearest 1e9
+    foreach centre $spare_centres {
+      set nearest [expr {min($nearest, hypot($x - [lindex $centre 0], $y - [lindex $centre 1]))}]
+    }
+    if {$nearest > $reach_worst} {
+      set reach_worst $nearest
+      set reach_point [format "(%.0f, %.0f)" $x $y]
+    }
+  }
+}
+verdict [expr {$reach_worst <= $spare_area_reach}] spare_reach \
+  [format "%d complete unused groups; the farthest free point %s is %.1f um from one (limit %.1f)" \
+     [llength $spare_centres] $reach_point $reach_worst $spare_area_reach]
 
 # VERDICT
 if {$failures > 0} {
