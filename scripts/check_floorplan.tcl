@@ -697,9 +697,10 @@ for {set x [expr {[um [$core xMin]] + 1.0}]} {$x < [um [$core xMax]]} {set x [ex
     }
   }
 }
-verdict [expr {$reach_worst <= $spare_area_reach}] spare_reach \
-  [format "%d complete unused groups; the farthest free point %s is %.1f um from one (limit %.1f)" \
-     [llength $spare_centres] $reach_point $reach_worst $spare_area_reach]
+verdict [expr {[llength $spare_centres] > 0 && $reach_worst <= $spare_area_reach}] spare_reach \
+  [expr {[llength $spare_centres] == 0 ? "no complete unused group" : \
+           [format "%d complete unused groups; the farthest free point %s is %.1f um from one (limit %.1f)" \
+              [llength $spare_centres] $reach_point $reach_worst $spare_area_reach]}]
 
 # VERDICT
 if {$failures > 0} {
