@@ -324,6 +324,68 @@ placement (floorplan check of the freeze netlist).
   per rail with 3 mW on every macro. The pitches were set from the drop map
   (run record "Power grid from the drop map").
 
+Spare cells
+-----------
+
+We leave groups of spare cells in the block so that a late functional fix can
+be made in the metal layers alone. They are created after global placement and
+scan stitching, at their grid points, and detailed placement legalizes them
+with the rest of the netlist. Every group has its own tie-low cell, to which
+every input of the group is tied, the flop's clock included. No output is
+connected. Every spare except the flop is dont_touch. The flop is left free,
+because a dont_touch flop stops the clock tree builder.
+
+All cells are LVT at x1 strength, the smallest that the flow's dont-use list
+allows (``BUFx2`` is the kit's smallest buffer). The kit has no 2:1 multiplexer
+in any flavour, so ``AO22x1`` stands in for one, with the group's inverter on
+the select. The flop is ``SDFHx1``, the design's own scan flop. A group is
+3.942 um of cells in one 0.270 um row, 1.064 um2:
+
+=======  =========================  ==========
+Suffix   Cell                       Width (um)
+=======  =========================  ==========
+nand2    ``NAND2x1_ASAP7_75t_L``    0.324
+nor2     ``NOR2x1_ASAP7_75t_L``     0.324
+inv      ``INVx1_ASAP7_75t_L``      0.162
+buf      ``BUFx2_ASAP7_75t_L``      0.270
+aoi21    ``AOI21x1_ASAP7_75t_L``    0.432
+oai21    ``OAI21x1_ASAP7_75t_L``    0.432
+ao22     ``AO22x1_ASAP7_75t_L``     0.486
+sdfh     ``SDFHx1_ASAP7_75t_L``     1.350
+tie      ``TIELOx1_ASAP7_75t_L``    0.162
+=======  =========================  ==========
+
+The groups stand on a grid of nine columns and nine rows, numbered from the
+southwest corner:
+
+- Columns 0, 2 and 4 run down the middle of the west end channel and the two
+  pin channels (x = 6.052, 53.492 and 102.932 um), and columns 6 to 8 divide
+  the east strip in three (x = 140.560, 162.377 and 184.194 um). These hold a
+  group in every row.
+- Columns 1, 3 and 5 stand over the macro spans (x = 28.772, 78.212 and
+  119.292 um) and hold a group only in rows 3 to 5, which lie in the centre
+  band.
+- Rows are 15.3 um apart, from y = 9.81 um to y = 132.21 um.
+
+That gives 6 x 9 + 3 x 3 = 63 groups and 567 cells, 63 of each master, with
+67.1 um2 of cell area, 0.25% of the 193.050 x 137.700 um core. A group is named
+by its grid point (``spare_c3_r5_nand2``, with its tie net
+``spare_c3_r5_low``), and the hook lists every spare with its master and
+place in ``spare_cells.txt`` among the flow's reports. In a trial on a copy of
+release 1.0's global placement, taken through the flow's resize and detailed
+placement steps, the spares raised placed utilization from 55.3% to 55.6%,
+legalization moved none of them more than 1.6 um, and design repair inserted
+the same 17 buffers as in the release.
+
+The floorplan check requires, on the placed and on the final database, 63
+cells of each master, every group complete, every input of an unused spare on
+its own group's tie net, no unused spare output on a net, dont_touch on every
+unused spare but the flops, each spare within 5 um of its grid point, and
+every point of the core outside the macros' keep-outs within 16 um of a
+complete group. Spares that a fix has taken are listed in the check and are
+exempt from the tie, output and dont_touch rules. The spare flops belong to no
+scan chain, and the check's chain item leaves them out by name.
+
 Clocking
 --------
 
