@@ -560,25 +560,25 @@ foreach inst [$block getInsts] {
   dict incr spare_masters [[$inst getMaster] getName]
 }
 
-set count_faults {}
+set spare_count_faults {}
 dict for {kind master_name} $spare_kinds {
   set count [expr {[dict exists $spare_masters $master_name] ? [dict get $spare_masters $master_name] : 0}]
   if {$count != [dict size $spare_points]} {
-    lappend count_faults "$count $master_name, not [dict size $spare_points]"
+    lappend spare_count_faults "$count $master_name, not [dict size $spare_points]"
   }
 }
 if {[llength $spare_strays]} {
-  lappend count_faults "[llength $spare_strays] spares off the grid, e.g. [lindex $spare_strays 0]"
+  lappend spare_count_faults "[llength $spare_strays] spares off the grid, e.g. [lindex $spare_strays 0]"
 }
-verdict [expr {[llength $count_faults] == 0}] spare_count \
-  [expr {[llength $count_faults] ? [join $count_faults "; "] : \
+verdict [expr {[llength $spare_count_faults] == 0}] spare_count \
+  [expr {[llength $spare_count_faults] ? [join $spare_count_faults "; "] : \
            "[dict size $spare_found] cells in [dict size $spare_points] groups of [dict size $spare_kinds]"}]
 
-set group_faults {}
-set tie_faults {}
-set touch_faults {}
-set output_faults {}
-set grid_faults {}
+set spare_group_faults {}
+set spare_tie_faults {}
+set spare_touch_faults {}
+set spare_output_faults {}
+set spare_grid_faults {}
 set spare_centres {}
 dict for {group point} $spare_points {
   lassign $point point_x point_y
@@ -592,13 +592,13 @@ dict for {group point} $spare_points {
   dict for {kind master_name} $spare_kinds {
     set name ${group}_$kind
     if {![dict exists $spare_found $name]} {
-      lappend group_faults "$name is missing"
+      lappend spare_group_faults "$name is missing"
       set complete 0
       continue
     }
     set inst [dict get $spare_found $name]
     if {[[$inst getMaster] getName] ne $master_name} {
-      lappend group_faults "$name is a [[$inst getMaster] getName]"
+      lappend spare_group_faults "$name is a [[$inst getMaster] getName]"
       set complete 0
     }
     set box [$inst getBBox]
@@ -607,7 +607,7 @@ dict for {group point} $spare_points {
     set sum_x [expr {$sum_x + $x}]
     set sum_y [expr {$sum_y + $y}]
     if {hypot($x - $point_x, $y - $point_y) > $spare_group_reach} {
-      lappend grid_faults [format "%s is %.1f um from (%.3f, %.3f)" $name [expr {hypot($x - $point_x, $y - $point_y)}] $point_x $point_y]
+      lappend spare_grid_faults [format "%s is %.1f um from (%.3f, %.3f)" $name [expr {hypot($x - $point_x, $y - $point_y)}] $point_x $point_y]
     }
     if {$name in $spare_used} {
       set complete 0
@@ -616,7 +616,7 @@ dict for {group point} $spare_points {
 
     # Unused spare
     if {$kind eq "sdfh" ? [$inst isDoNotTouch] : ![$inst isDoNotTouch]} {
-      lappend touch_faults "$name [expr {[$inst isDoNotTouch] ? "is" : "is not"}] dont_touch"
+      lappend spare_touch_faults "$name [expr {[$inst isDoNotTouch] ? "is" : "is not"}] dont_touch"
     }
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
@@ -626,22 +626,22 @@ dict for {group point} $spare_points {
       set net [$iterm getNet]
       if {[$mterm getIoType] eq "INPUT"} {
         if {$tie_net eq "NULL" || $net ne $tie_net} {
-          lappend tie_faults "$name/[$mterm getName] is not on the tie net of $group"
+          lappend spare_tie_faults "$name/[$mterm getName] is not on the tie net of $group"
           set complete 0
         }
       } elseif {$kind ne "tie" && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        lappend output_faults "$name/[$mterm getName] drives [$net getName]"
+        lappend spare_output_faults "$name/[$mterm getName] drives [$net getName]"
         set complete 0
       }
     }
   }
   if {$tie_net ne "NULL"} {
     if {[llength [$tie_net getBTerms]] > 0} {
-      lappend tie_faults "[$tie_net getName] reaches a port"
+      lappend spare_tie_faults "[$tie_net getName] reaches a port"
     }
     foreach iterm [$tie_net getITerms] {
       if {![string match "${group}_*" [[$iterm getInst] getName]]} {
-        lappend tie_faults "[$tie_net getName] also ties [[$iterm getInst] getName]"
+        lappend spare_tie_faults "[$tie_net getName] also ties [[$iterm getInst] getName]"
       }
     }
   }
@@ -650,34 +650,34 @@ dict for {group point} $spare_points {
     lappend spare_centres [list [expr {$sum_x / $members}] [expr {$sum_y / $members}]]
   }
 }
-verdict [expr {[llength $group_faults] == 0}] spare_groups \
-  [expr {[llength $group_faults] ? [join [lrange $group_faults 0 9] "; "] : \
+verdict [expr {[llength $spare_group_faults] == 0}] spare_groups \
+  [expr {[llength $spare_group_faults] ? [join [lrange $spare_group_faults 0 9] "; "] : \
            "every group has its [join [dict keys $spare_kinds] ", "]"}]
-verdict [expr {[llength $tie_faults] == 0}] spare_ties \
-  [expr {[llength $tie_faults] ? [join [lrange $tie_faults 0 9] "; "] : \
+verdict [expr {[llength $spare_tie_faults] == 0}] spare_ties \
+  [expr {[llength $spare_tie_faults] ? [join [lrange $spare_tie_faults 0 9] "; "] : \
            "every input of an unused spare is on its group's own tie net"}]
-verdict [expr {[llength $touch_faults] == 0}] spare_dont_touch \
-  [expr {[llength $touch_faults] ? [join [lrange $touch_faults 0 9] "; "] : \
+verdict [expr {[llength $spare_touch_faults] == 0}] spare_dont_touch \
+  [expr {[llength $spare_touch_faults] ? [join [lrange $spare_touch_faults 0 9] "; "] : \
            "dont_touch on every unused spare but the flops, which are free"}]
-verdict [expr {[llength $output_faults] == 0}] spare_outputs \
-  [expr {[llength $output_faults] ? [join [lrange $output_faults 0 9] "; "] : "no unused spare drives a net"}]
-verdict [expr {[llength $grid_faults] == 0}] spare_grid \
-  [expr {[llength $grid_faults] ? "[llength $grid_faults] cells: [join [lrange $grid_faults 0 4] "; "]" : \
+verdict [expr {[llength $spare_output_faults] == 0}] spare_outputs \
+  [expr {[llength $spare_output_faults] ? [join [lrange $spare_output_faults 0 9] "; "] : "no unused spare drives a net"}]
+verdict [expr {[llength $spare_grid_faults] == 0}] spare_grid \
+  [expr {[llength $spare_grid_faults] ? "[llength $spare_grid_faults] cells: [join [lrange $spare_grid_faults 0 4] "; "]" : \
            "every cell within $spare_group_reach um of its group's grid point"}]
 
 # Reach, sampled every 2 um over the core outside the macros' keep-outs
-set fences {}
+set spare_fences {}
 foreach macro $macros {
   set box [$macro getBBox]
-  lappend fences [list [expr {[um [$box xMin]] - $keep_out}] [expr {[um [$box yMin]] - $keep_out}] \
+  lappend spare_fences [list [expr {[um [$box xMin]] - $keep_out}] [expr {[um [$box yMin]] - $keep_out}] \
                     [expr {[um [$box xMax]] + $keep_out}] [expr {[um [$box yMax]] + $keep_out}]]
 }
-set reach_worst 0.0
-set reach_point ""
+set spare_reach_worst 0.0
+set spare_reach_point ""
 for {set x [expr {[um [$core xMin]] + 1.0}]} {$x < [um [$core xMax]]} {set x [expr {$x + 2.0}]} {
   for {set y [expr {[um [$core yMin]] + 1.0}]} {$y < [um [$core yMax]]} {set y [expr {$y + 2.0}]} {
     set free 1
-    foreach fence $fences {
+    foreach fence $spare_fences {
       lassign $fence left bottom right top
       if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
         set free 0
@@ -691,16 +691,16 @@ for {set x [expr {[um [$core xMin]] + 1.0}]} {$x < [um [$core xMax]]} {set x [ex
     foreach centre $spare_centres {
       set nearest [expr {min($nearest, hypot($x - [lindex $centre 0], $y - [lindex $centre 1]))}]
     }
-    if {$nearest > $reach_worst} {
-      set reach_worst $nearest
-      set reach_point [format "(%.0f, %.0f)" $x $y]
+    if {$nearest > $spare_reach_worst} {
+      set spare_reach_worst $nearest
+      set spare_reach_point [format "(%.0f, %.0f)" $x $y]
     }
   }
 }
-verdict [expr {[llength $spare_centres] > 0 && $reach_worst <= $spare_area_reach}] spare_reach \
+verdict [expr {[llength $spare_centres] > 0 && $spare_reach_worst <= $spare_area_reach}] spare_reach \
   [expr {[llength $spare_centres] == 0 ? "no complete unused group" : \
            [format "%d complete unused groups; the farthest free point %s is %.1f um from one (limit %.1f)" \
-              [llength $spare_centres] $reach_point $reach_worst $spare_area_reach]}]
+              [llength $spare_centres] $spare_reach_point $spare_reach_worst $spare_area_reach]}]
 
 # VERDICT
 if {$failures > 0} {
