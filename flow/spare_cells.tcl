@@ -95,7 +95,6 @@ foreach {kind master_name} [concat $group_cells [list tie $tie_master]] {
   incr group_width [$master getWidth]
 }
 
-set report [open $::env(REPORTS_DIR)/spare_cells.txt w]
 set groups 0
 set spares {}
 for {set row 0} {$row < $rows} {incr row} {
@@ -139,6 +138,7 @@ for {set row 0} {$row < $rows} {incr row} {
 # Supply pins first: global_connect skips a dont_touch cell. A dont_touch
 # flop stops the clock tree builder (ODB-0370), so the flops are left free.
 global_connect
+set report [open $::env(REPORTS_DIR)/spare_cells.txt w]
 foreach inst $spares {
   if {![string match "SDFH*" [[$inst getMaster] getName]]} {
     $inst setDoNotTouch 1
