@@ -40,6 +40,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: all platform check-memories synth floorplan place early check-floorplan floorplan-faults ci model xcheck mutant-equivalence \
         run-synth run-floorplan run-place synth-ways place-report image cts route final gds views signoff \
         run-cts run-route run-eco eco run-vt vt run-final clock-report scan-shift routed-image integration-tables model-derate-probe \
+        views-check \
         clean FORCE
 
 all: place
@@ -341,7 +342,11 @@ signoff: final
 # VIEWS
 # A timing model is written for each mode and corner, each in a session of its
 # own, because with both corners loaded the fast model gets the slow
-# clock-to-output. The LEF comes with the first.
+# clock-to-output. The LEF comes with the first. Each session also times the
+# block's ports and moves the model's arcs to that timing; the check compares
+# the models with those figures, and the abstract's pin order with the
+# interface list. Every check runs, and the target fails at the end if any
+# of them failed.
 VIEWS := $(FLOW_WORK)/views
 VIEWS_WORK := $(FLOW_WORK)/views_work
 
@@ -354,7 +359,7 @@ views: final
 	    model=$${mode}_$$corner; \
 	    SF_DB=$(RESULTS)/6_final.odb SF_SPEF=$(RESULTS)/6_final.spef SF_MODE=$$mode SF_CORNER=$$corner \
 	      SF_LIB=$(VIEWS)/sf_slice_$$model.lib SF_LEF=$$lef SF_WORK=$(VIEWS_WORK)/$$model \
-	      $(OPENROAD) -no_init -exit scripts/views.tcl > $(LOGS)/views_$$model.log 2>&1 \
+	      $(OPENROAD) -no_init -exit -threads $(NUM_CORES) scripts/views.tcl > $(LOGS)/views_$$model.log 2>&1 \
 	      || { tail -30 $(LOGS)/views_$$model.log; exit 1; }; \
 	    grep -h "^views: " $(LOGS)/views_$$model.log | grep -v ": read_liberty "; \
 	    lef=; \
@@ -363,7 +368,7 @@ views: final
 	for mode in func shift; do \
 	  SF_DB=$(RESULTS)/6_final.odb SF_SPEF=$(RESULTS)/6_final.spef SF_MODE=$$mode \
 	    SF_SDC_OUT=$(VIEWS)/sf_slice_$$mode.sdc \
-	    $(OPENROAD) -no_init -exit scripts/views_sdc.tcl > $(LOGS)/views_sdc_$$mode.log 2>&1 \
+	    $(OPENROAD) -no_init -exit -threads $(NUM_CORES) scripts/views_sdc.tcl > $(LOGS)/views_sdc_$$mode.log 2>&1 \
 	    || { tail -30 $(LOGS)/views_sdc_$$mode.log; exit 1; }; \
 	  grep -h "^views_sdc: " $(LOGS)/views_sdc_$$mode.log; \
 	done
@@ -372,7 +377,19 @@ views: final
 	cp $(RESULTS)/6_final.spef $(VIEWS)/sf_slice.spef
 	cp constraints/sf_slice_func.sdc constraints/sf_slice_shift.sdc constraints/sf_slice_environment.sdc \
 	  constraints/sf_slice_async.sdc $(VIEWS)/constraints/
-	SF_VIEWS=$(VIEWS) $(OPENROAD) -no_init -exit scripts/views_check.tcl
+	$(MAKE) --no-print-directory views-check
+
+# The check alone, on any folder of views: make views-check CHECKED_VIEWS=...
+CHECKED_VIEWS ?= $(VIEWS)
+views-check:
+	@mkdir -p $(LOGS)
+	@status=0; \
+	SF_VIEWS=$(CHECKED_VIEWS) SF_BLOCK_TIMING=$(VIEWS_WORK) \
+	  $(OPENROAD) -no_init -exit scripts/views_check.tcl > $(LOGS)/views_check.log 2>&1 || status=1; \
+	grep -h "^views_check: " $(LOGS)/views_check.log; \
+	grep -q "^views_check: " $(LOGS)/views_check.log || { tail -20 $(LOGS)/views_check.log; status=1; }; \
+	$(PYTHON_EXE) scripts/pin_table.py --check-order $(CHECKED_VIEWS)/sf_slice.lef || status=1; \
+	exit $$status
 
 # PROBE
 # Whether write_timing_model carries the constraints' timing derates: the

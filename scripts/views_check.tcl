@@ -345,8 +345,293 @@ foreach mode {func shift} {
   }
 }
 
+# MODEL TABLES
+# Every table of a model with its load index, and the capacitance of each pin
+proc model_tables {lib} {
+  set tables [dict create]
+  set pins [dict create]
+  set in [open $lib]
+  set pin ""
+  set related ""
+  set type ""
+  set table ""
+  set index {}
+  foreach line [split [read $in] \n] {
+    if {[regexp {^\s*bus\(} $line]} {
+      set pin ""
+      continue
+    }
+    if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin]} {
+      dict set pins $pin [dict create direction "" capacitance "" clock false]
+      continue
+    }
+    if {[regexp {^\s*timing\(\)} $line]} {
+      set related ""
+      set type ""
+      continue
+    }
+    if {$pin ne "" && [regexp {^\s*(direction|capacitance|clock)\s*:\s*([^;]+);} $line -> attribute value]} {
+      if {![dict exists $pins $pin $attribute] || [dict get $pins $pin $attribute] in {"" false}} {
+        dict set pins $pin $attribute [string trim $value]
+      }
+    }
+    regexp {^\s*related_pin\s*:\s*"?([^";]+)"?} $line -> related
+    regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type
+    if {[regexp {^\s*(cell_rise|cell_fall|rise_constraint|fall_constraint|rise_transition|fall_transition)\((\w+)\)} \
+           $line -> table template]} {
+      set scalar [expr {$template eq "scalar"}]
+      set index {}
+      continue
+    }
+    if {[regexp {^\s*index_1\("([^"]+)"\)} $line -> numbers]} {
+      set index [lmap value [split $numbers ,] {string trim $value}]
+      continue
+    }
+    if {[regexp {^\s*values\("([^"]+)"\)} $line -> numbers]} {
+      set values [lmap value [split $numbers ,] {string trim $value}]
+      if {$scalar ? [llength $values] != 1 : [llength $values] != [llength $index]} {
+        close $in
+        return -code error "$pin $related $type $table has [llength $values] values for [llength $index] loads"
+      }
+      dict set tables [list $pin $related $type $table] [list $index $values]
+    }
+  }
+  close $in
+  return [list $tables $pins]
+}
+
+# Table value at a load, by linear interpolation between the two nearest
+# index points, or by extrapolation from the end pair.
+proc table_at {entry load} {
+  lassign $entry index values
+  if {[llength $index] == 0} {
+    return [lindex $values 0]
+  }
+  set last [expr {[llength $index] - 1}]
+  set low 0
+  while {$low < $last - 1 && $load > [lindex $index [expr {$low + 1}]]} {
+    incr low
+  }
+  set high [expr {$low + 1}]
+  set x0 [lindex $index $low]
+  set x1 [lindex $index $high]
+  set y0 [lindex $values $low]
+  set y1 [lindex $values $high]
+  return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
+}
+
+set tables [dict create]
+set pin_attributes [dict create]
+foreach model $readable {
+  if {[catch {model_tables $views/sf_slice_$model.lib} result]} {
+    fault "sf_slice_$model.lib: $result"
+    continue
+  }
+  dict set tables $model [lindex $result 0]
+  dict set pin_attributes $model [lindex $result 1]
+}
+
+# INPUT CAPACITANCE
+# The slow models give every signal input at most 4 fF, so that one buffer
+# at the top can drive each pin. Clock inputs are reported only.
+set input_limit 4.0
+foreach model {func_slow shift_slow} {
+  if {![dict exists $pin_attributes $model]} {
+    fault "input capacitance of sf_slice_$model.lib not checked, because the model did not read"
+    continue
+  }
+  set over 0
+  set worst 0
+  set worst_pin ""
+  dict for {pin attributes} [dict get $pin_attributes $model] {
+    if {[dict get $attributes direction] ne "input"} {
+      continue
+    }
+    set capacitance [dict get $attributes capacitance]
+    if {![string is double -strict $capacitance]} {
+      fault "sf_slice_$model.lib: input $pin has no capacitance"
+      continue
+    }
+    if {[dict get $attributes clock] eq "true"} {
+      puts [format "views_check: sf_slice_%s.lib: clock input %s %.2f fF" $model $pin $capacitance]
+      continue
+    }
+    if {$capacitance > $worst} {
+      set worst $capacitance
+      set worst_pin $pin
+    }
+    if {$capacitance > $input_limit} {
+      fault [format "sf_slice_%s.lib: input %s has %.2f fF, over %.1f fF" $model $pin $capacitance $input_limit]
+      incr over
+    }
+  }
+  puts [format "views_check: sf_slice_%s.lib: %d signal inputs over %.1f fF, largest %.2f fF (%s)" \
+          $model $over $input_limit $worst $worst_pin]
+}
+
+# MODELS AGAINST THE BLOCK
+# The block's own timing of every port, from the same database and sign-off
+# constraints (views.tcl, one file for each model). An input's model margin
+# is the window that the budget leaves less the model's setup or hold; it
+# must not exceed the block's own slack by more than 1 ps. The slow model's
+# clock-to-output and reset-to-output delays must not be below the block's
+# late ones, and the fast model's not above its early ones, by more than
+# 1 ps, at every load of the tables.
+set tolerance 1.0
+if {![info exists ::env(SF_BLOCK_TIMING)] || ![file isdirectory $::env(SF_BLOCK_TIMING)]} {
+  fault "SF_BLOCK_TIMING is not set to the folder of the block's own timing, so no model is compared with the block"
+} else {
+  foreach model $models {
+    set file $::env(SF_BLOCK_TIMING)/$model/block_timing.txt
+    if {![dict exists $tables $model]} {
+      fault "sf_slice_$model.lib not compared with the block, because it did not read"
+      continue
+    }
+    if {![file exists $file]} {
+      fault "no block timing for $model ($file)"
+      continue
+    }
+    set model_tables [dict get $tables $model]
+    set in [open $file]
+    set lines [split [read $in] \n]
+    close $in
+    set inputs [dict create]
+    set outputs [dict create]
+    set skipped [dict create]
+    set seen [dict create]
+    set compared 0
+    foreach line $lines {
+      if {$line eq "" || [string match "#*" $line]} {
+        continue
+      }
+      set fields [split $line \t]
+      switch [lindex $fields 0] {
+        input {
+          if {[llength $fields] != 8} {
+            fault "$file: cannot parse '$line'"
+            continue
+          }
+          lassign $fields - pin related check rf window slack endpoint
+          set key [list $pin $related ${check}_rising ${rf}_constraint]
+          dict set seen [lrange $key 0 2] 1
+          if {![dict exists $model_tables $key]} {
+            fault "sf_slice_$model.lib: $pin has no $check arc against $related, which the block times"
+            continue
+          }
+          set margin [expr {$window - [table_at [dict get $model_tables $key] 0]}]
+          set bus [regsub {\[\d+\]$} $pin ""]
+          set group [list $bus $related $check]
+          set over [expr {$margin - $slack}]
+          incr compared
+          if {![dict exists $inputs $group] || $over > [lindex [dict get $inputs $group] 0]} {
+            dict set inputs $group [list $over $margin $slack $pin $rf [expr {[dict exists $inputs $group] ? [lindex [dict get $inputs $group] 5] : {}}]]
+          }
+          if {$over > $tolerance} {
+            set list [lindex [dict get $inputs $group] 5]
+            dict set inputs $group [lreplace [dict get $inputs $group] 5 5 [lsort -unique [concat $list [list $pin]]]]
+          }
+        }
+        output {
+          if {[llength $fields] != 7} {
+            fault "$file: cannot parse '$line'"
+            continue
+          }
+          lassign $fields - pin related bound rf load delay
+          set type [expr {[string match *clk $related] ? "rising_edge" : "combinational"}]
+          set key [list $pin $related $type cell_$rf]
+          dict set seen [lrange $key 0 2] 1
+          if {![dict exists $model_tables $key]} {
+            fault "sf_slice_$model.lib: $pin has no $type arc from $related, which the block times"
+            continue
+          }
+          set value [table_at [dict get $model_tables $key] $load]
+          set over [expr {$bound eq "max" ? $delay - $value : $value - $delay}]
+          set bus [regsub {\[\d+\]$} $pin ""]
+          set group [list $bus $related $bound]
+          incr compared
+          if {![dict exists $outputs $group] || $over > [lindex [dict get $outputs $group] 0]} {
+            dict set outputs $group [list $over $value $delay $pin $rf $load [expr {[dict exists $outputs $group] ? [lindex [dict get $outputs $group] 6] : {}}]]
+          }
+          if {$over > $tolerance} {
+            set list [lindex [dict get $outputs $group] 6]
+            dict set outputs $group [lreplace [dict get $outputs $group] 6 6 [lsort -unique [concat $list [list $pin]]]]
+          }
+        }
+        skip {
+          if {[llength $fields] != 5} {
+            fault "$file: cannot parse '$line'"
+            continue
+          }
+          lassign $fields - pin related type reason
+          dict set seen [list $pin $related [lindex $type 0]] 1
+          set text [expr {$related eq "" ? "$pin [lindex $type 0]" : "$pin [lindex $type 0] $related"}]
+          if {![dict exists $skipped $reason] || $text ni [dict get $skipped $reason]} {
+            dict lappend skipped $reason $text
+          }
+        }
+        default {
+          fault "$file: cannot parse '$line'"
+        }
+      }
+    }
+
+    # Every arc of the model is either compared or listed with its reason.
+    dict for {key entry} $model_tables {
+      lassign $key pin related type
+      if {$type in {setup_rising hold_rising rising_edge combinational setup_falling hold_falling falling_edge}
+          && ![dict exists $seen [list $pin $related $type]]} {
+        fault "sf_slice_$model.lib: the $type arc of $pin from $related has no block figure"
+        dict set seen [list $pin $related $type] 1
+      }
+    }
+
+    set worst ""
+    dict for {group entry} $inputs {
+      lassign $group bus related check
+      lassign $entry over margin slack pin rf optimistic
+      puts [format "port: %s %s %s against %s: model margin %.1f ps, block slack %.1f ps (%s %s)" \
+              $model $bus $check $related $margin $slack $pin $rf]
+      if {$worst eq "" || $over > [lindex $worst 0]} {
+        set worst [list $over "$pin $check against $related"]
+      }
+      if {[llength $optimistic] > 0} {
+        fault [format "sf_slice_%s.lib: %s %s against %s: model margin %.1f ps, block slack %.1f ps (%s %s), %.1f ps optimistic; %d pins over %.0f ps" \
+                 $model $bus $check $related $margin $slack $pin $rf $over [llength $optimistic] $tolerance]
+      }
+    }
+    dict for {group entry} $outputs {
+      lassign $group bus related bound
+      lassign $entry over value delay pin rf load optimistic
+      puts [format "port: %s %s from %s: model %.1f ps, block %s %.1f ps (%s %s at %g fF)" \
+              $model $bus $related $value $bound $delay $pin $rf $load]
+      if {$worst eq "" || $over > [lindex $worst 0]} {
+        set worst [list $over "$pin from $related"]
+      }
+      if {[llength $optimistic] > 0} {
+        set word [expr {$bound eq "max" ? "late" : "early"}]
+        fault [format "sf_slice_%s.lib: %s from %s: model %.1f ps, block's %s %.1f ps (%s %s at %g fF), %.1f ps optimistic; %d pins over %.0f ps" \
+                 $model $bus $related $value $word $delay $pin $rf $load $over [llength $optimistic] $tolerance]
+      }
+    }
+    set not_compared {}
+    dict for {reason items} $skipped {
+      lappend not_compared "[llength $items] $reason ([join $items {, }])"
+    }
+    if {$worst ne ""} {
+      puts [format "views_check: sf_slice_%s.lib: %d port figures compared with the block, largest excess of model margin over block slack %.1f ps (%s)" \
+              $model $compared [lindex $worst 0] [lindex $worst 1]]
+    } else {
+      fault "sf_slice_$model.lib: no port figure compared with the block"
+    }
+    if {[llength $not_compared] > 0} {
+      puts "views_check: sf_slice_$model.lib: not compared: [join $not_compared {; }]"
+    }
+  }
+}
+
 if {$faults > 0} {
   puts "views_check: $faults faults"
   exit 1
 }
-puts "views_check: every view is present and the four timing models hold their arcs"
+puts "views_check: every view is present, the four timing models hold their arcs, and no model is more\
+  optimistic than the block's own timing by more than $tolerance ps"
