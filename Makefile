@@ -393,24 +393,36 @@ views-check:
 
 # PROBE
 # Whether write_timing_model carries the constraints' timing derates: the
-# func model at the slow corner written with and without them, compared.
+# func model written with and without them, compared. Then the model's setup
+# (slow) and hold (fast) of four ports against the block's own timing, as each
+# sign-off condition is added.
 model-derate-probe: final
-	@rm -rf $(FLOW_WORK)/model_derate_probe && mkdir -p $(FLOW_WORK)/model_derate_probe $(LOGS)
-	SF_DB=$(RESULTS)/6_final.odb SF_SPEF=$(RESULTS)/6_final.spef SF_WORK=$(FLOW_WORK)/model_derate_probe \
-	  $(OPENROAD) -no_init -exit scripts/model_derate_probe.tcl > $(LOGS)/model_derate_probe.log 2>&1 \
-	  || { tail -30 $(LOGS)/model_derate_probe.log; exit 1; }
-	@grep "^model_derate_probe:" $(LOGS)/model_derate_probe.log
+	@rm -rf $(FLOW_WORK)/model_derate_probe && mkdir -p $(LOGS)
+	@for corner in slow fast; do \
+	  mkdir -p $(FLOW_WORK)/model_derate_probe/$$corner; \
+	  SF_DB=$(RESULTS)/6_final.odb SF_SPEF=$(RESULTS)/6_final.spef SF_CORNER=$$corner \
+	    SF_WORK=$(FLOW_WORK)/model_derate_probe/$$corner \
+	    $(OPENROAD) -no_init -exit -threads $(NUM_CORES) scripts/model_derate_probe.tcl \
+	    > $(LOGS)/model_derate_probe_$$corner.log 2>&1 \
+	    || { tail -30 $(LOGS)/model_derate_probe_$$corner.log; exit 1; }; \
+	  grep "^model_derate_probe:" $(LOGS)/model_derate_probe_$$corner.log; \
+	done
 
 # INTEGRATION TABLES
 # The pin and input-depth tables of the integration notes, written from the
-# views of the signed-off database. TABLE_RUN names that run in the tables.
+# views of the signed-off database and the block timing of make views.
+# TABLE_RUN names that run in the tables.
 TABLE_RUN ?= make views in $(notdir $(CURDIR))
+PINS_TABLE ?= doc/pins.rst
+DEPTH_TABLE ?= doc/input_depth.rst
 integration-tables:
-	$(PYTHON_EXE) scripts/pin_table.py $(VIEWS)/sf_slice.lef doc/pins.rst --run "$(TABLE_RUN)"
+	$(PYTHON_EXE) scripts/pin_table.py $(VIEWS)/sf_slice.lef $(PINS_TABLE) --run "$(TABLE_RUN)" \
+	  --slow $(VIEWS)/sf_slice_func_slow.lib --fast $(VIEWS)/sf_slice_func_fast.lib
 	SF_DB=$(RESULTS)/6_final.odb SF_SPEF=$(RESULTS)/6_final.spef SF_SDC=$(VIEWS)/sf_slice_func.sdc \
 	  SF_SLOW_LIB=$(VIEWS)/sf_slice_func_slow.lib SF_FAST_LIB=$(VIEWS)/sf_slice_func_fast.lib \
-	  SF_TABLE=doc/input_depth.rst SF_RUN="$(TABLE_RUN), at SS" \
-	  $(OPENROAD) -no_init -exit -threads 4 scripts/input_depth.tcl
+	  SF_FAST_TIMING=$(VIEWS_WORK)/func_fast/block_timing.txt \
+	  SF_TABLE=$(DEPTH_TABLE) SF_RUN="$(TABLE_RUN), at SS" \
+	  $(OPENROAD) -no_init -exit -threads $(NUM_CORES) scripts/input_depth.tcl
 
 clean:
 	rm -rf $(FLOW_WORK) $(PLATFORM_COPY)

@@ -1,4 +1,4 @@
-foreach name {SF_DB SF_SPEF SF_SDC SF_SLOW_LIB SF_FAST_LIB} {
+foreach name {SF_DB SF_SPEF SF_SDC SF_SLOW_LIB SF_FAST_LIB SF_FAST_TIMING} {
   if {![info exists ::env($name)] || ![file exists $::env($name)]} {
     puts "input_depth: $name is not set to an existing file"
     exit 1
@@ -12,7 +12,7 @@ foreach name {SF_TABLE SF_RUN} {
 }
 
 # TIMING MODELS
-# Setup of every input pin in a model from write_timing_model. The reader
+# Setup, hold and capacitance of every input pin in a model from views.tcl. The reader
 # takes only the group and attribute forms that the writer uses and stops on
 # any other line, so that a changed model cannot drop an arc unseen.
 proc model_setup {path} {
@@ -25,6 +25,8 @@ proc model_setup {path} {
   set type ""
   set values {}
   set setups [dict create]
+  set holds [dict create]
+  set capacitances [dict create]
   set number 0
   foreach line [split $text \n] {
     incr number
@@ -51,16 +53,20 @@ proc model_setup {path} {
       }
       set group [lindex $stack end]
       set stack [lrange $stack 0 end-1]
-      if {$group eq "timing" && $type eq "setup_rising"} {
+      if {$group eq "timing" && $type in {setup_rising hold_rising}} {
         if {[llength $values] == 0} {
-          puts "input_depth: $path: setup arc of $pin without values"
+          puts "input_depth: $path: $type arc of $pin without values"
           exit 1
         }
         set worst [tcl::mathfunc::max {*}$values]
-        if {[dict exists $setups $pin]} {
-          set worst [expr {max($worst, [lindex [dict get $setups $pin] 0])}]
+        if {$type eq "setup_rising"} {
+          if {[dict exists $setups $pin]} {
+            set worst [expr {max($worst, [lindex [dict get $setups $pin] 0])}]
+          }
+          dict set setups $pin [list $worst $related]
+        } else {
+          dict set holds $pin $related $worst
         }
-        dict set setups $pin [list $worst $related]
       }
       if {$group eq "pin"} {
         set pin ""
@@ -71,6 +77,11 @@ proc model_setup {path} {
       switch $attribute {
         related_pin { set related $value }
         timing_type { set type $value }
+        capacitance {
+          if {[lindex $stack end] eq "pin"} {
+            dict set capacitances $pin $value
+          }
+        }
       }
       continue
     }
@@ -93,11 +104,40 @@ proc model_setup {path} {
     puts "input_depth: $path has no setup arc"
     exit 1
   }
-  return $setups
+  return [list $setups $holds $capacitances]
 }
 
-set slow_setup [model_setup $::env(SF_SLOW_LIB)]
-set fast_setup [model_setup $::env(SF_FAST_LIB)]
+lassign [model_setup $::env(SF_SLOW_LIB)] slow_setup - slow_capacitance
+lassign [model_setup $::env(SF_FAST_LIB)] fast_setup fast_hold
+set fast_values {}
+dict for {pin by_clock} $fast_hold {
+  lappend fast_values {*}[dict values $by_clock]
+}
+if {[llength $fast_values] == 0} {
+  puts "input_depth: $::env(SF_FAST_LIB) has no hold arc"
+  exit 1
+}
+
+# Block's own hold at FF, as views.tcl timed it for the fast func model:
+# the window that the budget leaves and the slack, for each edge.
+set fast_block [dict create]
+set in [open $::env(SF_FAST_TIMING)]
+foreach line [split [read $in] \n] {
+  set fields [split $line \t]
+  if {[lindex $fields 0] eq "input" && [lindex $fields 3] eq "hold"} {
+    if {[llength $fields] != 8} {
+      puts "input_depth: $::env(SF_FAST_TIMING): cannot parse '$line'"
+      exit 1
+    }
+    lassign $fields - pin clock - rf window slack
+    dict lappend fast_block $pin [list $clock $window $slack]
+  }
+}
+close $in
+if {[dict size $fast_block] == 0} {
+  puts "input_depth: $::env(SF_FAST_TIMING) holds no hold figure"
+  exit 1
+}
 puts "input_depth: [dict size $slow_setup] setup arcs in the slow model, [dict size $fast_setup] in the fast"
 
 # LIBRARIES AND DESIGN
@@ -336,11 +376,34 @@ foreach port [lsort -dictionary $inputs] {
     exit 1
   }
 
+  set capacitance ""
+  if {[dict exists $slow_capacitance $port]} {
+    set capacitance [dict get $slow_capacitance $port]
+  }
+  set hold_fast ""
+  set hold_slack ""
+  set hold_margin ""
+  if {[dict exists $fast_block $port]} {
+    foreach entry [dict get $fast_block $port] {
+      lassign $entry hold_clock window value
+      if {![dict exists $fast_hold $port $hold_clock]} {
+        puts "input_depth: the block times hold of $port against $hold_clock, and the fast model has no such arc"
+        exit 1
+      }
+      set model_hold [dict get $fast_hold $port $hold_clock]
+      set hold_fast [expr {$hold_fast eq "" ? $model_hold : max($hold_fast, $model_hold)}]
+      set hold_slack [expr {$hold_slack eq "" ? $value : min($hold_slack, $value)}]
+      set model_margin [expr {$window - $model_hold}]
+      set hold_margin [expr {$hold_margin eq "" ? $model_margin : min($hold_margin, $model_margin)}]
+    }
+  }
+
   set kind [expr {[dict size $cone] == 0 ? "unloaded" : "loaded"}]
   set bus $port
   set bit ""
   regexp {^(\w+)\[([0-9]+)\]$} $port -> bus bit
-  lappend records [list $bus $bit $kind $depth $through $slow $fast $clock $slack $margin $budget]
+  lappend records [list $bus $bit $kind $depth $through $slow $fast $clock $slack $margin $budget \
+                     $capacitance $hold_fast $hold_slack $hold_margin]
   puts [format "input_depth: %-16s depth %2d, setup %s / %s, slack %s over %s levels to %s, margin %s" \
           $port $depth [expr {$slow eq "" ? "-" : [format %.1f $slow]}] [expr {$fast eq "" ? "-" : [format %.1f $fast]}] \
           [expr {$slack eq "" ? "-" : [format %.1f $slack]}] $timed_levels $endpoint \
@@ -423,10 +486,18 @@ foreach key $keys {
   set fasts {}
   set slacks {}
   set margins {}
+  set capacitances {}
+  set hold_fasts {}
+  set hold_slacks {}
+  set hold_margins {}
   set clocks {}
   set through [dict create]
   foreach record $members {
-    lassign $record - bit - depth reached slow fast clock slack margin budget
+    lassign $record - bit - depth reached slow fast clock slack margin budget capacitance hold_fast hold_slack hold_margin
+    lappend capacitances $capacitance
+    lappend hold_fasts $hold_fast
+    lappend hold_slacks $hold_slack
+    lappend hold_margins $hold_margin
     lappend bits $bit
     lappend budgets $budget
     lappend depths $depth
@@ -445,16 +516,19 @@ foreach key $keys {
   }
   set name "``[bit_ranges $bus $bits]``"
   if {$kind eq "unloaded"} {
-    lappend depth_rows [list $name "" "no load" "" "" "" "" ""]
+    lappend depth_rows [list $name "" "no load" "" [figure $capacitances max] "" "" "" "" "" "" ""]
     continue
   }
   set slow [figure $slows max]
   set fast [figure $fasts max]
   set budget [figure $budgets max]
+  set hold [figure $hold_fasts max]
   lappend depth_rows [list $name [join $clocks ", "] [span $depths] [expr {$budget eq "" ? "none" : [format %.0f $budget]}] \
+                        [figure $capacitances max] \
                         [expr {$slow eq "" ? "no arc" : $slow}] [expr {$fast eq "" ? "no arc" : $fast}] \
                         [expr {[figure $slacks min] eq "" ? "not timed" : [figure $slacks min]}] \
-                        [figure $margins min]]
+                        [figure $margins min] [expr {$hold eq "" ? "not timed" : $hold}] \
+                        [figure $hold_slacks min] [figure $hold_margins min]]
   if {[dict size $through] > 0} {
     set labels {}
     foreach {label levels} [lsort -stride 2 -index 1 -integer -decreasing $through] {
@@ -531,8 +605,9 @@ dict for {clock values} $reference_arrival {
 set out [open $::env(SF_TABLE) w]
 puts $out ".. Generated by scripts/input_depth.tcl from $::env(SF_RUN). Do not edit by hand."
 puts $out ""
-puts $out [join [rst_table {Ports Clock {Logic depth} {Input delay (ps)} {Setup SS (ps)} {Setup FF (ps)} \
-                              {Slack SS (ps)} {Model margin SS (ps)}} $depth_rows 0] \n]
+puts $out [join [rst_table {Ports Clock {Logic depth} {Input delay (ps)} {Capacitance SS (fF)} {Setup SS (ps)} \
+                              {Setup FF (ps)} {Slack SS (ps)} {Model margin SS (ps)} {Hold FF (ps)} \
+                              {Hold slack FF (ps)} {Model hold margin FF (ps)}} $depth_rows 0] \n]
 puts $out ""
 puts $out "Input delays count from the reference register's clock arrival at SS, [join $arrivals { and }]."
 puts $out ""
