@@ -40,6 +40,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: all platform check-memories synth floorplan place early check-floorplan floorplan-faults ci model xcheck mutant-equivalence \
         run-synth run-floorplan run-place synth-ways place-report image cts route final gds views signoff \
         run-cts run-route run-eco eco run-vt vt run-final clock-report scan-shift routed-image integration-tables model-derate-probe \
+        views-check \
         clean FORCE
 
 all: place
@@ -342,7 +343,11 @@ signoff: final
 # VIEWS
 # A timing model is written for each mode and corner, each in a session of its
 # own, because with both corners loaded the fast model gets the slow
-# clock-to-output. The LEF comes with the first.
+# clock-to-output. The LEF comes with the first. Each session also times the
+# block's ports and moves the model's arcs to that timing; the check compares
+# the models with those figures, and the abstract's pin order with the
+# interface list. Every check runs, and the target fails at the end if any
+# of them failed.
 VIEWS := $(FLOW_WORK)/views
 VIEWS_WORK := $(FLOW_WORK)/views_work
 
@@ -355,7 +360,7 @@ views: final
 	    model=$${mode}_$$corner; \
 	    SF_DB=$(RESULTS)/6_final.odb SF_SPEF=$(RESULTS)/6_final.spef SF_MODE=$$mode SF_CORNER=$$corner \
 	      SF_LIB=$(VIEWS)/sf_slice_$$model.lib SF_LEF=$$lef SF_WORK=$(VIEWS_WORK)/$$model \
-	      $(OPENROAD) -no_init -exit scripts/views.tcl > $(LOGS)/views_$$model.log 2>&1 \
+	      $(OPENROAD) -no_init -exit -threads $(NUM_CORES) scripts/views.tcl > $(LOGS)/views_$$model.log 2>&1 \
 	      || { tail -30 $(LOGS)/views_$$model.log; exit 1; }; \
 	    grep -h "^views: " $(LOGS)/views_$$model.log | grep -v ": read_liberty "; \
 	    lef=; \
@@ -364,7 +369,7 @@ views: final
 	for mode in func shift; do \
 	  SF_DB=$(RESULTS)/6_final.odb SF_SPEF=$(RESULTS)/6_final.spef SF_MODE=$$mode \
 	    SF_SDC_OUT=$(VIEWS)/sf_slice_$$mode.sdc \
-	    $(OPENROAD) -no_init -exit scripts/views_sdc.tcl > $(LOGS)/views_sdc_$$mode.log 2>&1 \
+	    $(OPENROAD) -no_init -exit -threads $(NUM_CORES) scripts/views_sdc.tcl > $(LOGS)/views_sdc_$$mode.log 2>&1 \
 	    || { tail -30 $(LOGS)/views_sdc_$$mode.log; exit 1; }; \
 	  grep -h "^views_sdc: " $(LOGS)/views_sdc_$$mode.log; \
 	done
@@ -373,28 +378,52 @@ views: final
 	cp $(RESULTS)/6_final.spef $(VIEWS)/sf_slice.spef
 	cp constraints/sf_slice_func.sdc constraints/sf_slice_shift.sdc constraints/sf_slice_environment.sdc \
 	  constraints/sf_slice_async.sdc $(VIEWS)/constraints/
-	SF_VIEWS=$(VIEWS) $(OPENROAD) -no_init -exit scripts/views_check.tcl
+	$(MAKE) --no-print-directory views-check
+
+# The check alone, on any folder of views: make views-check CHECKED_VIEWS=...
+CHECKED_VIEWS ?= $(VIEWS)
+views-check:
+	@mkdir -p $(LOGS)
+	@status=0; \
+	SF_VIEWS=$(CHECKED_VIEWS) SF_BLOCK_TIMING=$(VIEWS_WORK) \
+	  $(OPENROAD) -no_init -exit scripts/views_check.tcl > $(LOGS)/views_check.log 2>&1 || status=1; \
+	grep -h "^views_check: " $(LOGS)/views_check.log; \
+	grep -q "^views_check: " $(LOGS)/views_check.log || { tail -20 $(LOGS)/views_check.log; status=1; }; \
+	$(PYTHON_EXE) scripts/pin_table.py --check-order $(CHECKED_VIEWS)/sf_slice.lef || status=1; \
+	exit $$status
 
 # PROBE
 # Whether write_timing_model carries the constraints' timing derates: the
-# func model at the slow corner written with and without them, compared.
+# func model written with and without them, compared. Then the model's setup
+# (slow) and hold (fast) of four ports against the block's own timing, as each
+# sign-off condition is added.
 model-derate-probe: final
-	@rm -rf $(FLOW_WORK)/model_derate_probe && mkdir -p $(FLOW_WORK)/model_derate_probe $(LOGS)
-	SF_DB=$(RESULTS)/6_final.odb SF_SPEF=$(RESULTS)/6_final.spef SF_WORK=$(FLOW_WORK)/model_derate_probe \
-	  $(OPENROAD) -no_init -exit scripts/model_derate_probe.tcl > $(LOGS)/model_derate_probe.log 2>&1 \
-	  || { tail -30 $(LOGS)/model_derate_probe.log; exit 1; }
-	@grep "^model_derate_probe:" $(LOGS)/model_derate_probe.log
+	@rm -rf $(FLOW_WORK)/model_derate_probe && mkdir -p $(LOGS)
+	@for corner in slow fast; do \
+	  mkdir -p $(FLOW_WORK)/model_derate_probe/$$corner; \
+	  SF_DB=$(RESULTS)/6_final.odb SF_SPEF=$(RESULTS)/6_final.spef SF_CORNER=$$corner \
+	    SF_WORK=$(FLOW_WORK)/model_derate_probe/$$corner \
+	    $(OPENROAD) -no_init -exit -threads $(NUM_CORES) scripts/model_derate_probe.tcl \
+	    > $(LOGS)/model_derate_probe_$$corner.log 2>&1 \
+	    || { tail -30 $(LOGS)/model_derate_probe_$$corner.log; exit 1; }; \
+	  grep "^model_derate_probe:" $(LOGS)/model_derate_probe_$$corner.log; \
+	done
 
 # INTEGRATION TABLES
 # The pin and input-depth tables of the integration notes, written from the
-# views of the signed-off database. TABLE_RUN names that run in the tables.
+# views of the signed-off database and the block timing of make views.
+# TABLE_RUN names that run in the tables.
 TABLE_RUN ?= make views in $(notdir $(CURDIR))
+PINS_TABLE ?= doc/pins.rst
+DEPTH_TABLE ?= doc/input_depth.rst
 integration-tables:
-	$(PYTHON_EXE) scripts/pin_table.py $(VIEWS)/sf_slice.lef doc/pins.rst --run "$(TABLE_RUN)"
+	$(PYTHON_EXE) scripts/pin_table.py $(VIEWS)/sf_slice.lef $(PINS_TABLE) --run "$(TABLE_RUN)" \
+	  --slow $(VIEWS)/sf_slice_func_slow.lib --fast $(VIEWS)/sf_slice_func_fast.lib
 	SF_DB=$(RESULTS)/6_final.odb SF_SPEF=$(RESULTS)/6_final.spef SF_SDC=$(VIEWS)/sf_slice_func.sdc \
 	  SF_SLOW_LIB=$(VIEWS)/sf_slice_func_slow.lib SF_FAST_LIB=$(VIEWS)/sf_slice_func_fast.lib \
-	  SF_TABLE=doc/input_depth.rst SF_RUN="$(TABLE_RUN), at SS" \
-	  $(OPENROAD) -no_init -exit -threads 4 scripts/input_depth.tcl
+	  SF_FAST_TIMING=$(VIEWS_WORK)/func_fast/block_timing.txt \
+	  SF_TABLE=$(DEPTH_TABLE) SF_RUN="$(TABLE_RUN), at SS" \
+	  $(OPENROAD) -no_init -exit -threads $(NUM_CORES) scripts/input_depth.tcl
 
 clean:
 	rm -rf $(FLOW_WORK) $(PLATFORM_COPY)
