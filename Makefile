@@ -125,7 +125,7 @@ floorplan: $(STAMPS)/floorplan.done
 
 # PLACEMENT
 PLACE_HOOKS := flow/pin_place.tcl flow/global_place_finish.tcl flow/scan_stitch.tcl flow/port_buffers.tcl \
-  flow/place_supply.tcl scripts/check_supply.tcl
+  flow/spare_cells.tcl flow/place_supply.tcl scripts/check_supply.tcl
 
 $(STAMPS)/place.hash: $(STAMPS)/floorplan.hash FORCE
 	@scripts/stage_hash.sh $@ $< $(PLACE_HOOKS) flow/config.mk@PLACEMENT

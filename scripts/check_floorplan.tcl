@@ -521,7 +521,10 @@ proc reached {net} {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       if {[regexp {^(BUF|INV|HB)} $master]} {
-        lappend nets [[$inst findITerm Y] getNet]
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
       } elseif {[string match "SDFH*" $master]} {
         lappend found [list $inst [[$iterm getMTerm] getName]]
       }

@@ -1,6 +1,6 @@
 #!/bin/sh
-# Runs the floorplan check on three bad outlines and a bus out of order, each
-# of which must fail.
+# Runs the floorplan check on three bad outlines, a bus out of order and two
+# faults of the spare cells, each of which must fail.
 set -u
 db=$1
 synth=$2
@@ -30,10 +30,19 @@ if [ ! -s "$work/bus_out_of_order.odb" ]; then
   exit 1
 fi
 
+for case in spare_removed spare_misused; do
+  SF_DB=$db SF_BAD_DB=$work/$case.odb "$openroad" -no_init -exit tests/cases/$case.tcl > "$work/${case}_build.log" 2>&1
+  if [ ! -s "$work/$case.odb" ]; then
+    echo "floorplan_faults: FAIL the database of $case was not written"
+    exit 1
+  fi
+done
+
 # EACH MUST FAIL
 faults=0
 for case in "die_setting $db $work/die_setting.mk" "utilization_setting $db $work/utilization_setting.mk" \
-            "wide_die $work/wide_die.odb flow/config.mk" "bus_out_of_order $work/bus_out_of_order.odb flow/config.mk"; do
+            "wide_die $work/wide_die.odb flow/config.mk" "bus_out_of_order $work/bus_out_of_order.odb flow/config.mk" \
+            "spare_removed $work/spare_removed.odb flow/config.mk" "spare_misused $work/spare_misused.odb flow/config.mk"; do
   set -- $case
   SF_DB=$2 SF_CONFIG=$3 SF_SYNTH=$synth "$openroad" -no_init -exit scripts/check_floorplan.tcl > "$work/$1.log" 2>&1
   status=$?
@@ -46,4 +55,4 @@ for case in "die_setting $db $work/die_setting.mk" "utilization_setting $db $wor
   fi
 done
 [ $faults -eq 0 ] || exit 1
-echo "floorplan_faults: every bad outline and the bus out of order were caught"
+echo "floorplan_faults: every bad outline, the bus out of order and both spare faults were caught"
