@@ -51,6 +51,16 @@ set setup_text [utl::redirectStringEnd]
 puts -nonewline $setup_text
 set setup_faults [regexp -all -line {^(\[WARNING|\[ERROR|Warning|Error)} $setup_text]
 
+# The spare flops have their clock tied low, so they are the only unclocked
+# registers allowed. Any other pin in that list is a fault.
+if {[regexp {Warning: There are ([0-9]+) unclocked register/latch pins\.\n((?:[ \t]+\S+\n?)*)} $setup_text -> count listed]} {
+  set spare_clocks [regexp -all -line {^\s+spare_c[0-9]+_r[0-9]+_[a-z0-9]+/CLK\s*$} $listed]
+  if {$spare_clocks == $count} {
+    incr setup_faults -1
+    puts "check_constraints: $mode: $count unclocked register pins, all of them spare flops' clocks tied low"
+  }
+}
+
 if {$warnings > 0 || $setup_faults > 0} {
   puts "check_constraints: $mode: $warnings warnings reading the constraints, $setup_faults from check_setup"
   exit 1
