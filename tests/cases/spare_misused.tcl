@@ -1,5 +1,5 @@
 # deliberate test bug: one group's spares are half used without being listed
-# as used (an inverter off its tie net, driving the group's buffer, and no
+# as used (an inverter off its tie net, on the reset buffer's output, driving the group's buffer, and no
 # longer dont_touch), its flop is moved 10 um and another group's flop is
 # made dont_touch, so the floorplan check must fail on ties, outputs,
 # dont_touch and the grid.
@@ -25,7 +25,8 @@ set probe [odb::dbNet_create $block spare_probe]
 [$buffer findITerm A] disconnect
 [$buffer findITerm A] connect $probe
 [$inverter findITerm A] disconnect
-[$inverter findITerm A] connect [[$block findBTerm rst_n] getNet]
+set reset_buffer [[lindex [[[$block findBTerm rst_n] getNet] getITerms] 0] getInst]
+[$inverter findITerm A] connect [[$reset_buffer findITerm Y] getNet]
 $buffer setDoNotTouch 1
 
 set flop [$block findInst spare_c6_r2_sdfh]
