@@ -39,7 +39,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: all platform check-memories synth floorplan place early check-floorplan floorplan-faults ci model xcheck mutant-equivalence \
         run-synth run-floorplan run-place synth-ways place-report image cts route final gds views signoff \
-        run-cts run-route run-eco eco run-vt vt run-final clock-report scan-shift routed-image integration-tables model-derate-probe \
+        run-cts run-route run-eco eco run-vt vt run-final clock-report scan-shift routed-image spare-image integration-tables model-derate-probe \
         views-check \
         clean FORCE
 
@@ -327,6 +327,12 @@ routed-image: final
 	$(PYTHON_EXE) scripts/routed_image.py $(RESULTS)/6_final.gds runs/sf_slice_routed.png \
 	  $(PLATFORM_COPY)/lef/fakeram_256x64.lef
 
+# The spare groups over the final placement
+spare-image: final
+	SF_DB=$(RESULTS)/6_final.odb SF_BOXES=$(REPORTS)/final_boxes.txt \
+	  $(OPENROAD) -no_init -exit scripts/layout_image.tcl > $(LOGS)/6_spare_image.log 2>&1
+	$(PYTHON_EXE) scripts/spare_image.py $(REPORTS)/final_boxes.txt $(REPORTS)/spare_cells.txt runs/sf_slice_spares.png
+
 SIGNOFF_ARGS ?=
 
 signoff: final
@@ -338,6 +344,7 @@ signoff: final
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory mutant-equivalence || status=1; \
 	$(MAKE) --no-print-directory routed-image || status=1; \
+	$(MAKE) --no-print-directory spare-image || status=1; \
 	exit $$status
 
 # VIEWS

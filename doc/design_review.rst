@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before any design work, by
 working concrete cases through it. A second reading of the plan later added five
 cases, the models and the bench found two more, and a reading of the routed
-block's flow and notes found three. Each row gives the failing case, its
+block's flow and notes found three. Reading the release 1.0 hand-off as a top
+would take it found five more and a hold margin. Each row gives the failing case, its
 severity, the fix now in the specification or the reason for none, and the
 bench run or flow run that covers it. Bench runs are named by their plusargs.
 
@@ -211,8 +212,94 @@ of the first full sign-off, before the release.
        kept wires the router left violations around the clock root, so the
        release's ECO fell back to the full route. A trial after the release run
        that also routed again the 14 nets with a non-default rule routed clean
-       in 17 minutes with 60,400 nets' wires kept; the stage does not do that
-       yet.
+       in 17 minutes with 60,400 nets' wires kept. Closed in release 1.1 by
+       row 24.
      - run record "Fixed outline, ECO routing and the release run" (the ECO
        stage of ``make signoff`` of 2eb8832, its ``eco_route.txt`` and router
        lines, and the trial)
+
+Findings on the release 1.0 hand-off
+------------------------------------
+
+These were found by reading the release 1.0 views, pin table and run records
+as a top-level team would use them when it places, times or later patches the
+block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 20
+     - The timing models were more optimistic than the block. At SS the func
+       model left ``req_valid`` 149.6 ps of setup margin where the block's own
+       timing of the same budget left 107.7 ps, and ``binv_ack`` 75.3 against
+       37.2 ps, so a top timed with the models could pass while the block
+       missed.
+     - high
+     - The model is written as before, then every port arc is set to the
+       block's own timing of the budget, derates and driving cells included,
+       rounded toward pessimism (integration notes, section Timing models). The
+       views check compares every port's model margin with the block's own and
+       fails on more than 1 ps of optimism.
+     - ``make views`` (views check); ``tests/cases/views_models_as_written.sh``
+       (the models as ``write_timing_model`` writes them fail the check, 176
+       margin faults on the release 1.0 views)
+   * - 21
+     - Inputs loaded the top with long internal wires. ``binv_ready`` carried
+       20.5 fF and ``binv_ack`` 19.0 fF in the slow model, and the first buffer
+       of ``binv_ready`` sat about 100 um from its pin.
+     - medium
+     - Every signal input drives one buffer, and every output is driven by one,
+       placed in the row beside its pin. The net between pin and buffer is
+       dont_touch, so repair neither removes the buffer nor adds to the net.
+       The views check holds every signal input to 4 fF in the slow models.
+     - floorplan check item ``port_buffers`` (placed and final databases);
+       ``make views`` (capacitance limit, failing on the release 1.0 views with
+       14 inputs over 4 fF)
+   * - 22
+     - Bus bits were out of index order in ten buses, and the ``binv_*`` pins
+       formed three clusters, so a top that routes buses in order would cross
+       bits at the block's edge.
+     - medium
+     - The pin plan is a script. Each interface is one contiguous group on its
+       edge, in the order of the interface list, every bus from bit 0 up, at a
+       uniform pitch never under the 0.096 um of release 1.0.
+     - floorplan check items ``pin_order`` and ``pin_pitch``; ``make
+       floorplan-faults`` (``tests/cases/bus_out_of_order.tcl`` caught);
+       ``make views`` (order check on the abstract, failing on the release 1.0
+       abstract with 17 faults)
+   * - 23
+     - The block had no spare cells, so a late functional fix would need new
+       placement and routing rather than a change in the metal layers.
+     - medium
+     - 63 groups of nine cells (NAND2, NOR2, inverter, buffer, AOI21, OAI21,
+       AO22 in place of a multiplexer, a scan flop and a tie-low cell) on a
+       nine by nine grid, inputs tied, dont_touch on all but the flops, named
+       by grid point (specification, section Spare cells).
+     - floorplan check items ``spare_*`` (placed and final databases); ``make
+       floorplan-faults`` (a spare removed and a group half used, both caught)
+   * - 24
+     - The ECO did not keep the routed wires. In the release 1.0 run the
+       incremental try failed on violations around the clock root and the
+       stage routed every signal net again, after about an hour of tries.
+     - medium
+     - The nets with a non-default rule (the clock trunks) are routed again
+       with the touched nets, an incremental try is bounded to a few
+       iterations, and the full route stays as a fallback that
+       ``eco_route.txt`` states with the nets kept, the nets routed again and
+       the time.
+     - the ECO stage of the release 1.1 run (run record "Release 1.1")
+   * - 25
+     - Hold at FF was +7.3 ps, from ``scan_in[2]`` with an input delay of 0.
+       Flat timing at a top reads hold inside a block 4 to 6 ps worse than the
+       block alone.
+     - medium
+     - The ECO and the threshold-voltage swap keep at least 10 ps of hold at
+       every corner, ports included, with margin for the difference between
+       the flow's timing and sign-off's.
+     - ``signoff`` slack of the release 1.1 run
