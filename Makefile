@@ -226,22 +226,38 @@ route: $(STAMPS)/route.done
 # Slew and hold misses left on the routed database are mended in place. The
 # stage starts again from the detailed router's database each time. The
 # routed database is extracted in a session of its own, because extraction
-# rewrites the wires in memory. Only the nets that the edits touch are routed
-# again. If that routing fails, every signal net is routed again, and
-# eco_route.txt says which was done and why.
+# rewrites the wires in memory. Normally only the nets that the edits touch,
+# and the nets with a non-default rule, are routed again. If that routing
+# fails, every signal net is routed again, and eco_route.txt says which was
+# done and why.
 $(STAMPS)/eco.hash: $(STAMPS)/route.hash FORCE
 	@scripts/stage_hash.sh $@ $< flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done FORCE
 	@cmp -s $< $@ || { $(MAKE) --no-print-directory run-eco && cp $< $@; }
 
+# An incremental try stops after ECO_ITERATIONS detailed-route iterations,
+# and the full route runs to DETAILED_ROUTE_END_ITERATION. The first try
+# that routed the clock trunks again came clean in three.
+ECO_ITERATIONS ?= 6
+
 # eco_pass MODE SUFFIX: the edits, then the routing unless there was nothing
 # to mend
 ECO_PINS := $(abspath $(RESULTS))/5_eco_reroute_pins.txt
+ECO_ENV = SF_ECO_ROUTE=$(1) SF_ECO_END_ITERATION=$(ECO_ITERATIONS) SF_ECO_REROUTE_PINS=$(ECO_PINS)
 define eco_pass
-SF_ECO_ROUTE=$(1) SF_ECO_REROUTE_PINS=$(ECO_PINS) $(ORFS) RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco$(2) run && \
+$(ECO_ENV) $(ORFS) RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco$(2) run && \
   { grep -q "FLW-0982" $(LOGS)/5_4_eco$(2).log \
-    || $(ORFS) RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=5_4_eco_route$(2) run; }
+    || $(ECO_ENV) $(ORFS) RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=5_4_eco_route$(2) run; }
+endef
+
+# eco_facts SUFFIX: wires kept and routed again, and the detailed routing's
+# time and violations by iteration, from the logs of one pass
+define eco_facts
+sed -n 's/^\[INFO FLW-098[37]\] eco: /eco_route: /p' $(LOGS)/5_4_eco$(1).log; \
+sed -n 's/^\[INFO FLW-0979\] eco: /eco_route: /p' $(LOGS)/5_4_eco_route$(1).log; \
+printf 'eco_route: violations by iteration:%s\n' \
+  "$$(awk '/DRT-0195\] Start/ { started = 1 } started && /Completing 100% with/ { printf " %s", $$4; started = 0 }' $(LOGS)/5_4_eco_route$(1).log)"
 endef
 
 # The incremental routing gets ECO_ROUNDS tries. After each DRT-1231 (a kept
@@ -249,33 +265,42 @@ endef
 # $(ECO_PINS), and its net is routed again in the next try. A try that names
 # a pin already listed, or fails in another way, ends the tries.
 ECO_ROUNDS ?= 4
+ECO_REPORT := $(REPORTS)/eco_route.txt
 run-eco:
-	rm -f $(REPORTS)/eco_route.txt $(LOGS)/5_4_eco*.log $(ECO_PINS)
-	touch $(ECO_PINS)
+	rm -f $(ECO_REPORT) $(ECO_REPORT).tries $(LOGS)/5_4_eco*.log $(ECO_PINS)
+	touch $(ECO_PINS) $(ECO_REPORT).tries
 	$(ORFS) RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=5_4_eco_extract run
 	@grep -q "FLW-0980" $(LOGS)/5_4_eco_extract.log || { echo "eco: the extraction did not finish"; exit 1; }
-	@done_incremental=0; reason=""; round=1; \
+	@used=""; reason=""; round=1; \
 	while [ $$round -le $(ECO_ROUNDS) ]; do \
-	  if $(call eco_pass,incremental,_try$$round); then done_incremental=1; break; fi; \
+	  if $(call eco_pass,incremental,_try$$round); then used=_try$$round; break; fi; \
 	  reason=$$(cat $(LOGS)/5_4_eco_try$$round.log $(LOGS)/5_4_eco_route_try$$round.log 2>/dev/null | grep -E "^\[ERROR" | head -1); \
-	  echo "eco_route: try $$round failed: $$reason"; \
+	  echo "eco_route: try $$round failed: $$reason" | tee -a $(ECO_REPORT).tries; \
 	  pin=$$(printf '%s\n' "$$reason" | sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p'); \
 	  if [ -z "$$pin" ] || grep -qxF -- "$$pin" $(ECO_PINS); then break; fi; \
 	  printf '%s\n' "$$pin" >> $(ECO_PINS); \
 	  round=$$((round + 1)); \
 	done; \
-	pins=$$(wc -l < $(ECO_PINS)); \
-	if [ $$done_incremental = 1 ]; then \
-	  echo "eco_route: incremental, try $$round, with the nets of $$pins pins named by DRT-1231 routed again" > $(REPORTS)/eco_route.txt; \
-	  sed 's/^/eco_route: pin routed again: /' $(ECO_PINS) >> $(REPORTS)/eco_route.txt; \
+	if [ -n "$$used" ] && grep -q "FLW-0982" $(LOGS)/5_4_eco$$used.log; then \
+	  echo "eco_route: none, because nothing was to mend" > $(ECO_REPORT); \
+	elif [ -n "$$used" ]; then \
+	  if [ $$round = 1 ]; then why="the first try routed clean"; \
+	  else why="after $$((round - 1)) failed tries, with the nets of the pins named by DRT-1231 routed again"; fi; \
+	  echo "eco_route: incremental, try $$round, $$why" > $(ECO_REPORT); \
 	else \
-	  echo "eco_route: full, because the incremental routing failed after $$round tries: $$reason" > $(REPORTS)/eco_route.txt; \
-	  sed 's/^/eco_route: pin routed again: /' $(ECO_PINS) >> $(REPORTS)/eco_route.txt; \
-	  cat $(REPORTS)/eco_route.txt; \
-	  $(call eco_pass,full,_full) || exit 1; \
-	fi
-	@cat $(REPORTS)/eco_route.txt
-	@grep -hE "FLW-09(8[0-57-9]|9[0-9])" $(LOGS)/5_4_eco*.log
+	  tries=$$(wc -l < $(ECO_REPORT).tries); \
+	  echo "eco_route: full, because the incremental routing failed after $$tries tries: $$reason" | tee $(ECO_REPORT); \
+	  if ! $(call eco_pass,full,_full); then \
+	    cat $(ECO_REPORT).tries >> $(ECO_REPORT); echo "eco_route: the full routing failed too" | tee -a $(ECO_REPORT); exit 1; \
+	  fi; \
+	  used=_full; \
+	fi; \
+	cat $(ECO_REPORT).tries >> $(ECO_REPORT); \
+	sed 's/^/eco_route: pin routed again: /' $(ECO_PINS) >> $(ECO_REPORT); \
+	if ! grep -q "FLW-0982" $(LOGS)/5_4_eco$$used.log; then { $(call eco_facts,$$used); } >> $(ECO_REPORT); fi
+	@rm -f $(ECO_REPORT).tries
+	@cat $(ECO_REPORT)
+	@grep -hE "FLW-09(79|8[0-57-9]|9[0-9])" $(LOGS)/5_4_eco*.log
 	@grep -qhE "FLW-0982|eco after" $(LOGS)/5_4_eco*.log || { echo "eco: the stage did not finish"; exit 1; }
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_eco.odb
 

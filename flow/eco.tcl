@@ -14,14 +14,17 @@ if {$route_mode ni {incremental full}} {
   utl::error FLW 990 "eco: SF_ECO_ROUTE is '$route_mode', not incremental or full"
 }
 
-# LIMITS
+# LIMITS (ps)
 # The specification allows 320 ps of transition. The ECO starts when a pin
-# is over 310 ps or hold is under 10 ps, and then repairs slew to 300 ps.
-# Its detailed routing takes about as long as the first, so small margins
-# would cost a reroute for nothing.
+# is over 310 ps and then repairs slew to 300 ps.
+# Sign-off needs 10 ps of hold at the fast corner on every path, ports
+# included, and the flow's hold came within a few ps of sign-off's. So the
+# ECO starts below 13 ps and repairs to 15 ps, which leaves the swap stage a
+# floor of 13 ps. repair_timing takes its margin in the library's unit (ps).
 set slew_trigger 310
 set slew_limit 300
-set hold_margin 10
+set hold_trigger 13
+set hold_margin 15
 set_max_transition $slew_trigger [current_design]
 
 # PARASITICS
@@ -43,7 +46,7 @@ proc eco_report {label} {
 
 lassign [eco_report before] slew_pins hold_slack
 report_check_types -max_slew -violators
-if {$slew_pins == 0 && $hold_slack >= $hold_margin} {
+if {$slew_pins == 0 && $hold_slack >= $hold_trigger} {
   utl::info FLW 982 "eco: nothing to mend, the routed database is passed on unchanged"
   file copy -force $::env(RESULTS_DIR)/5_route_drt.odb $::env(RESULTS_DIR)/5_route.odb
   file copy -force $::env(RESULTS_DIR)/5_eco_before.spef $::env(RESULTS_DIR)/5_eco.spef
@@ -71,6 +74,7 @@ foreach net [$block getNets] {
   }
 }
 set_max_transition $slew_limit [current_design]
+set_dont_use $::env(DONT_USE_CELLS)
 remove_fillers
 set kept {}
 foreach inst [$block getInsts] {
@@ -154,9 +158,13 @@ proc dont_use_cell {name} {
   return 0
 }
 
+# Spare cells and other dont_touch instances keep their masters.
 for {set round 0} {$round < 3} {incr round} {
   set resized 0
   foreach inst [slew_violator_drivers] {
+    if {[[$block findInst [get_name $inst]] isDoNotTouch]} {
+      continue
+    }
     set bigger [next_size [get_property $inst ref_name]]
     if {$bigger ne ""} {
       replace_cell $inst $bigger
@@ -170,7 +178,7 @@ for {set round 0} {$round < 3} {incr round} {
 }
 
 # HOLD
-repair_timing -hold -hold_margin [expr {$hold_margin * 1e-12}] -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
 
 # Only new and resized cells move.
 foreach inst $kept {
@@ -193,12 +201,43 @@ check_placement -verbose
 # changed. Every other net keeps its wires and loses its guides, so that
 # track assignment and detailed routing work on the touched nets alone.
 #
-# The detailed router can stop on an untouched pin that has no access point
-# with the kept wires in place (DRT-1231). The stage then runs again with
-# that pin in SF_ECO_REROUTE_PINS, one pin a line as the router names it,
-# and the pin's net is routed again as well. Its pin is disconnected and
-# connected again, so that the incremental global route gives the net new
-# guides.
+# Two kinds of untouched net are routed again too. The detailed router does
+# not keep the kept wires of nets with a non-default rule (the clock trunks)
+# clean when it routes around them without guides, so every such net is
+# routed again. It can also stop on an untouched pin that has no access
+# point with the kept wires in place (DRT-1231). The stage then runs again
+# with that pin in SF_ECO_REROUTE_PINS, one pin a line as the router names
+# it, and the pin's net is routed again as well.
+
+# The incremental global route gives new guides only to a net that changed,
+# so one pin of the net is disconnected and connected again. The dont_touch
+# flags are lifted for that moment alone, since the connections come back
+# as they were.
+proc mark_changed {net {iterm NULL}} {
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 0} {
+    utl::error FLW 996 "eco: net [$net getName] has no instance pin to mark it changed"
+  }
+  if {$iterm eq "NULL"} {
+    set iterm [lindex $iterms 0]
+    foreach candidate $iterms {
+      if {![[$candidate getInst] isDoNotTouch]} {
+        set iterm $candidate
+        break
+      }
+    }
+  }
+  set inst [$iterm getInst]
+  set net_flag [$net isDoNotTouch]
+  set inst_flag [$inst isDoNotTouch]
+  $net setDoNotTouch 0
+  $inst setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $net
+  $net setDoNotTouch $net_flag
+  $inst setDoNotTouch $inst_flag
+}
+
 set reroute [dict create]
 if {[info exists ::env(SF_ECO_REROUTE_PINS)] && [file exists $::env(SF_ECO_REROUTE_PINS)]} {
   set stream [open $::env(SF_ECO_REROUTE_PINS)]
@@ -224,52 +263,72 @@ if {[info exists ::env(SF_ECO_REROUTE_PINS)] && [file exists $::env(SF_ECO_REROU
       utl::error FLW 994 "eco: pin $line of SF_ECO_REROUTE_PINS has no net"
     }
     set net [$iterm getNet]
-    $iterm disconnect
-    $iterm connect $net
-    dict set reroute [$net getName] $line
+    mark_changed $net $iterm
+    dict set reroute [$net getName] pin
     utl::info FLW 988 "eco: net [$net getName] of pin $line is routed again"
   }
 }
-set touched 0
+if {$route_mode eq "incremental"} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getNonDefaultRule] eq "NULL"
+        || [dict exists $reroute [$net getName]]} {
+      continue
+    }
+    mark_changed $net
+    dict set reroute [$net getName] rule
+    utl::info FLW 988 "eco: net [$net getName] with rule [[$net getNonDefaultRule] getName] is routed again"
+  }
+}
+
+set touched [dict create edit 0 rule 0 pin 0]
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
   set name [$net getName]
-  if {$route_mode eq "full" || ![dict exists $signatures $name]
-      || [dict get $signatures $name] ne [net_signature $net]
-      || [dict exists $reroute $name]} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    incr touched
-    if {$route_mode eq "incremental"} {
-      utl::info FLW 986 "eco: net $name is routed again"
-    }
+  if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]} {
+    set cause edit
+  } elseif {[dict exists $reroute $name]} {
+    set cause [dict get $reroute $name]
+  } elseif {$route_mode eq "full"} {
+    set cause edit
+  } else {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  dict incr touched $cause
+  if {$route_mode eq "incremental"} {
+    utl::info FLW 986 "eco: net $name is routed again ($cause)"
   }
 }
-utl::info FLW 983 "eco: $route_mode routing, $touched nets to route again"
-global_route -end_incremental
+set total [expr {[dict get $touched edit] + [dict get $touched rule] + [dict get $touched pin]}]
 if {$route_mode eq "incremental"} {
-  set kept_wires 0
-  set guided 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    if {[$net getWire] ne "NULL"} {
-      $net clearGuides
-      incr kept_wires
-    } elseif {[llength [$net getGuides]] > 0} {
-      incr guided
-    }
+  utl::info FLW 983 [format "eco: incremental routing, %d nets to route again: %d touched by the edits, %d with a non-default rule, %d of pins named by DRT-1231" \
+    $total [dict get $touched edit] [dict get $touched rule] [dict get $touched pin]]
+} else {
+  utl::info FLW 983 "eco: full routing, $total nets to route again (every signal net)"
+}
+global_route -end_incremental
+set kept_wires 0
+set guided 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
   }
-  utl::info FLW 987 "eco: $kept_wires nets keep their wires, $guided nets have guides"
-  foreach name [dict keys $reroute] {
-    if {[llength [[$block findNet $name] getGuides]] == 0} {
-      utl::error FLW 995 "eco: net $name, to be routed again, has no guides"
-    }
+  if {[$net getWire] ne "NULL"} {
+    $net clearGuides
+    incr kept_wires
+  } elseif {[llength [$net getGuides]] > 0} {
+    incr guided
+  }
+}
+utl::info FLW 987 "eco: $kept_wires nets keep their wires, $guided nets have guides"
+foreach name [dict keys $reroute] {
+  if {[llength [[$block findNet $name] getGuides]] == 0} {
+    utl::error FLW 995 "eco: net $name, to be routed again, has no guides"
   }
 }
 

@@ -5,10 +5,23 @@ source $::env(SF_FLOW_SDC)
 set_propagated_clock [all_clocks]
 
 # ROUTING
+# An incremental try gets a few iterations, so that a try the router cannot
+# clean falls back to the full route in minutes rather than an hour.
+set route_mode $::env(SF_ECO_ROUTE)
+if {$route_mode eq "incremental"} {
+  set end_iteration $::env(SF_ECO_END_ITERATION)
+} else {
+  set end_iteration $::env(DETAILED_ROUTE_END_ITERATION)
+}
+utl::info FLW 978 "eco: $route_mode detailed routing, end iteration $end_iteration"
 set_thread_count $::env(NUM_CORES)
+set start [clock seconds]
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+  -droute_end_iter $end_iteration
+set elapsed [expr {[clock seconds] - $start}]
 set violations [detailed_route_num_drvs]
+utl::info FLW 979 [format "eco: detailed routing took %02d:%02d:%02d (%d s)" \
+  [expr {$elapsed / 3600}] [expr {$elapsed / 60 % 60}] [expr {$elapsed % 60}] $elapsed]
 utl::info FLW 989 "eco: detailed routing left $violations violations"
 if {$violations > 0} {
   utl::error FLW 991 "eco: $violations routing violations after the ECO"

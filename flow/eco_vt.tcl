@@ -23,11 +23,13 @@ foreach corner $::env(CORNERS) {
 
 # TARGETS (ps)
 # Setup paths under 30 ps of slack are worked on. A cell is swapped only if
-# every path through it still has 20 ps of hold slack, and a swap that
-# leaves a path through the cell under 10 ps of hold is undone.
+# every path through it still has 23 ps of hold slack, and a swap that
+# leaves a path through the cell under 13 ps of hold is undone. Sign-off
+# needs 10 ps of hold at the fast corner and read up to a few ps apart from
+# the flow, so the floor matches the ECO's trigger of 13 ps.
 set setup_target 30
-set hold_guard 20
-set hold_floor 10
+set hold_guard 23
+set hold_floor 13
 set rounds 4
 
 proc vt_report {label} {
@@ -91,7 +93,8 @@ for {set round 0} {$round < $rounds} {incr round} {
         continue
       }
       set name [$inst getName]
-      if {[dict exists $swapped $name] || [dict exists $candidates $name]} {
+      if {[dict exists $swapped $name] || [dict exists $candidates $name]
+          || [$inst isDoNotTouch]} {
         continue
       }
       if {[slvt_master [[$inst getMaster] getName]] eq "NULL"} {
