@@ -236,10 +236,11 @@ $(STAMPS)/eco.hash: $(STAMPS)/route.hash FORCE
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done FORCE
 	@cmp -s $< $@ || { $(MAKE) --no-print-directory run-eco && cp $< $@; }
 
-# An incremental try stops after ECO_ITERATIONS detailed-route iterations,
-# and the full route runs to DETAILED_ROUTE_END_ITERATION. The first try
-# that routed the clock trunks again came clean in three.
-ECO_ITERATIONS ?= 6
+# An incremental try stops at detailed-route iteration ECO_ITERATIONS, and
+# the full route runs to DETAILED_ROUTE_END_ITERATION. Iterations 0 and 1
+# take most of the time. The stubborn-tiles iteration (6) is the one that
+# cleared the last markers of the full routes, so the bound lies just past it.
+ECO_ITERATIONS ?= 8
 
 # eco_pass MODE SUFFIX: the edits, then the routing unless there was nothing
 # to mend
@@ -275,6 +276,7 @@ run-eco:
 	while [ $$round -le $(ECO_ROUNDS) ]; do \
 	  if $(call eco_pass,incremental,_try$$round); then used=_try$$round; break; fi; \
 	  reason=$$(cat $(LOGS)/5_4_eco_try$$round.log $(LOGS)/5_4_eco_route_try$$round.log 2>/dev/null | grep -E "^\[ERROR" | head -1); \
+	  [ -n "$$reason" ] || reason="no error in the logs, the tool was stopped (out of memory?)"; \
 	  echo "eco_route: try $$round failed: $$reason" | tee -a $(ECO_REPORT).tries; \
 	  pin=$$(printf '%s\n' "$$reason" | sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p'); \
 	  if [ -z "$$pin" ] || grep -qxF -- "$$pin" $(ECO_PINS); then break; fi; \
