@@ -292,7 +292,7 @@ run-eco:
 	else \
 	  tries=$$(wc -l < $(ECO_REPORT).tries); \
 	  echo "eco_route: full, because the incremental routing failed after $$tries tries: $$reason" | tee $(ECO_REPORT); \
-	  if ! $(call eco_pass,full,_full); then \
+	  if ! { $(call eco_pass,full,_full); }; then \
 	    cat $(ECO_REPORT).tries >> $(ECO_REPORT); echo "eco_route: the full routing failed too" | tee -a $(ECO_REPORT); exit 1; \
 	  fi; \
 	  used=_full; \

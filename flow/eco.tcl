@@ -19,12 +19,15 @@ if {$route_mode ni {incremental full}} {
 # is over 310 ps and then repairs slew to 300 ps.
 # Sign-off needs 10 ps of hold at the fast corner on every path, ports
 # included, and the flow's hold came within a few ps of sign-off's. So the
-# ECO starts below 13 ps and repairs to 15 ps, which leaves the swap stage a
-# floor of 13 ps. repair_timing takes its margin in the library's unit (ps).
+# ECO starts below 13 ps and repairs to 14 ps, and the swap stage keeps a
+# floor of 13 ps. A margin of 15 ps took 147 hold buffers on the 1.0
+# database (144 endpoints lie under 15 ps, 29 under 14), and their
+# incremental routing still had 25 markers after six iterations.
+# repair_timing takes its margin in the library's unit (ps).
 set slew_trigger 310
 set slew_limit 300
 set hold_trigger 13
-set hold_margin 15
+set hold_margin 14
 set_max_transition $slew_trigger [current_design]
 
 # PARASITICS
