@@ -316,13 +316,66 @@ placement (floorplan check of the freeze netlist).
 - Pins: ``req_*`` on the south half of the east edge, ``rsp_*`` and ``slice_id``
   on its north half, ``binv_*`` on the north edge east of the bank 1 row,
   ``cfg_*`` in the west edge's centre band, ``clk`` and ``rst_n`` in the
-  southwest channel, ``scan_*`` on the south edge east of the bank 0 row.
+  southwest channel, ``scan_*`` on the south edge east of the bank 0 row. The
+  pin plan is given below.
 - Signals use M1 to M7. Rails are on M1 and M2, M5 straps over the macros land
   their M4 supply pins, and an M5 and M6 mesh at 5.4 um carries the rails to M7
   straps at 21.6 um and an M8 and M9 mesh at 10.8 um, with the block's supply
   pins on M9. The grid keeps 1 um off the macros. The limit is 2% static drop
   per rail with 3 mW on every macro. The pitches were set from the drop map
   (run record "Power grid from the drop map").
+
+Pin plan
+--------
+
+The pin plan (``flow/pin_place.tcl``) places every pin itself, so that a top
+can route each bus straight to the block:
+
+- Each interface is one contiguous group on its edge. The interfaces that
+  share an edge follow the plan's interface list, south to north on the east
+  and west edges and west to east on the north and south edges.
+- Inside a group the ports follow the list's order, and every bus starts
+  with bit 0 at its lowest position.
+- East and west pins are on M4 tracks and north and south pins on M5 tracks,
+  0.084 um deep and 0.024 um wide. Each group has one uniform pitch, the
+  widest multiple of the 0.048 um track pitch that fits its span, but at most
+  1.344 um, and it is centred in its span. Two groups on one edge are two
+  pitches apart. No pitch is below the 0.096 um that the top routes to in
+  release 1.0.
+
+==========================  =====  =====  ==================================  ==========
+Group                       Edge   Pins   Centres (um)                        Pitch (um)
+==========================  =====  =====  ==================================  ==========
+``clk``, ``rst_n``          south  2      x 3.996 and 7.020                   3.024
+``req_*``                   east   48     y 4.428 to 67.596                   1.344
+``rsp_*``                   east   15     y 94.524 to 113.340                 1.344
+``slice_id``                east   2      y 116.028 and 117.372               1.344
+``binv_*``                  north  41     x 135.516 to 189.276                1.344
+``cfg_*``                   west   73     y 46.812 to 95.196                  0.672
+``scan_*``                  south  17     x 151.644 to 173.148                1.344
+==========================  =====  =====  ==================================  ==========
+
+The centres were read from the placed database of the integrated flow (``make
+place`` of commit a0e3fe5). ``req_*`` fill the south half of the east edge,
+``rsp_*`` and ``slice_id`` are centred in its north half, ``binv_*`` in the
+north edge east of the bank 1 row, ``cfg_*`` in the centre band and ``scan_*``
+on the south edge east of the bank 0 row.
+
+Every signal input drives one buffer, and every output is driven by one. The
+flow's port buffering gives each port its ``BUFx2``, and scan stitching gives
+the scan ports theirs. After global placement ``flow/port_buffers.tcl`` moves
+each of these buffers into the row beside its pin, and sets the net between
+pin and buffer dont_touch, so that repair neither removes the buffer nor adds
+to that net. Repair may still size the buffer. The top then sees one buffer's
+input and no internal wire at an input, and one buffer's drive at an output.
+The 19 inputs that drive nothing (``req_addr[1:0]`` and 17 bits of
+``cfg_wdata``) have no buffer. ``clk`` and ``cfg_clk`` are the clock trees'
+roots and are left to the tree builder.
+
+The floorplan check holds the placed and the final database to this plan
+(items ``pin_sides``, ``pin_order``, ``pin_pitch`` and ``port_buffers``, with
+every buffer within 5 um of its pin), and ``make floorplan-faults`` shows it
+failing on a bus with two bits swapped.
 
 Spare cells
 -----------
