@@ -247,7 +247,9 @@ ECO_ITERATIONS ?= 8
 # eco_pass MODE SUFFIX: the edits, then the routing unless there was nothing
 # to mend
 ECO_PINS := $(abspath $(RESULTS))/5_eco_reroute_pins.txt
-ECO_ENV = SF_ECO_ROUTE=$(1) SF_ECO_END_ITERATION=$(ECO_ITERATIONS) SF_ECO_REROUTE_PINS=$(ECO_PINS)
+ECO_NETS := $(abspath $(RESULTS))/5_eco_reroute_nets.txt
+ECO_ENV = SF_ECO_ROUTE=$(1) SF_ECO_END_ITERATION=$(ECO_ITERATIONS) SF_ECO_REROUTE_PINS=$(ECO_PINS) \
+  SF_ECO_REROUTE_NETS=$(ECO_NETS)
 define eco_pass
 $(ECO_ENV) $(ORFS) RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco$(2) run && \
   { grep -q "FLW-0982" $(LOGS)/5_4_eco$(2).log \
@@ -265,13 +267,17 @@ endef
 
 # The incremental routing gets ECO_ROUNDS tries. After each DRT-1231 (a kept
 # pin without an access point) the pin that the router names is added to
-# $(ECO_PINS), and its net is routed again in the next try. A try that names
-# a pin already listed, or fails in another way, ends the tries.
-ECO_ROUNDS ?= 4
+# $(ECO_PINS), and its net is routed again in the next try. A try that ends
+# with violations adds the nets named in its markers to $(ECO_NETS), so that
+# the next try routes both sides of each short again, since the router does
+# not move a kept wire. A try that names nothing new, more than
+# ECO_MARKER_NETS nets, or fails in another way ends the tries.
+ECO_ROUNDS ?= 5
+ECO_MARKER_NETS ?= 100
 ECO_REPORT := $(REPORTS)/eco_route.txt
 run-eco:
-	rm -f $(ECO_REPORT) $(ECO_REPORT).tries $(LOGS)/5_4_eco*.log $(ECO_PINS)
-	touch $(ECO_PINS) $(ECO_REPORT).tries
+	rm -f $(ECO_REPORT) $(ECO_REPORT).tries $(LOGS)/5_4_eco*.log $(ECO_PINS) $(ECO_NETS)
+	touch $(ECO_PINS) $(ECO_NETS) $(ECO_REPORT).tries
 	$(ORFS) RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=5_4_eco_extract run
 	@grep -q "FLW-0980" $(LOGS)/5_4_eco_extract.log || { echo "eco: the extraction did not finish"; exit 1; }
 	@used=""; reason=""; round=1; \
@@ -281,15 +287,26 @@ run-eco:
 	  [ -n "$$reason" ] || reason="no error in the logs, the tool was stopped (out of memory?)"; \
 	  echo "eco_route: try $$round failed: $$reason" | tee -a $(ECO_REPORT).tries; \
 	  pin=$$(printf '%s\n' "$$reason" | sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p'); \
-	  if [ -z "$$pin" ] || grep -qxF -- "$$pin" $(ECO_PINS); then break; fi; \
-	  printf '%s\n' "$$pin" >> $(ECO_PINS); \
+	  if [ -n "$$pin" ]; then \
+	    if grep -qxF -- "$$pin" $(ECO_PINS); then break; fi; \
+	    printf '%s\n' "$$pin" >> $(ECO_PINS); \
+	  elif printf '%s\n' "$$reason" | grep -q "FLW-0991"; then \
+	    nets=$$(sed -n 's/^[[:space:]]*srcs: //p' $(REPORTS)/5_eco_drc.rpt | tr ' ' '\n' | sed -n 's/^net://p' \
+	      | sort -u | grep -vxF -f $(ECO_NETS) || true); \
+	    count=$$(printf '%s' "$$nets" | grep -c . || true); \
+	    if [ "$$count" -eq 0 ] || [ "$$count" -gt $(ECO_MARKER_NETS) ]; then break; fi; \
+	    printf '%s\n' "$$nets" >> $(ECO_NETS); \
+	    echo "eco_route: try $$round left markers on $$count nets not yet routed again" | tee -a $(ECO_REPORT).tries; \
+	  else \
+	    break; \
+	  fi; \
 	  round=$$((round + 1)); \
 	done; \
 	if [ -n "$$used" ] && grep -q "FLW-0982" $(LOGS)/5_4_eco$$used.log; then \
 	  echo "eco_route: none, because nothing was to mend" > $(ECO_REPORT); \
 	elif [ -n "$$used" ]; then \
 	  if [ $$round = 1 ]; then why="the first try routed clean"; \
-	  else why="after $$((round - 1)) failed tries, with the nets of the pins named by DRT-1231 routed again"; fi; \
+	  else why="after $$((round - 1)) failed tries, with the nets of the pins named by DRT-1231 and of the markers routed again"; fi; \
 	  echo "eco_route: incremental, try $$round, $$why" > $(ECO_REPORT); \
 	else \
 	  tries=$$(wc -l < $(ECO_REPORT).tries); \
@@ -301,6 +318,7 @@ run-eco:
 	fi; \
 	cat $(ECO_REPORT).tries >> $(ECO_REPORT); \
 	sed 's/^/eco_route: pin routed again: /' $(ECO_PINS) >> $(ECO_REPORT); \
+	sed 's/^/eco_route: net of a marker routed again: /' $(ECO_NETS) >> $(ECO_REPORT); \
 	if ! grep -q "FLW-0982" $(LOGS)/5_4_eco$$used.log; then { $(call eco_facts,$$used); } >> $(ECO_REPORT); fi
 	@rm -f $(ECO_REPORT).tries
 	@cat $(ECO_REPORT)

@@ -210,7 +210,9 @@ check_placement -verbose
 # routed again. It can also stop on an untouched pin that has no access
 # point with the kept wires in place (DRT-1231). The stage then runs again
 # with that pin in SF_ECO_REROUTE_PINS, one pin a line as the router names
-# it, and the pin's net is routed again as well.
+# it, and the pin's net is routed again as well. A try that ends with
+# violations names the nets of its markers in SF_ECO_REROUTE_NETS for the
+# next try.
 
 # The incremental global route gives new guides only to a net that changed,
 # so one pin of the net is disconnected and connected again. The dont_touch
@@ -271,6 +273,30 @@ if {[info exists ::env(SF_ECO_REROUTE_PINS)] && [file exists $::env(SF_ECO_REROU
     utl::info FLW 988 "eco: net [$net getName] of pin $line is routed again"
   }
 }
+if {[info exists ::env(SF_ECO_REROUTE_NETS)] && [file exists $::env(SF_ECO_REROUTE_NETS)]} {
+  set stream [open $::env(SF_ECO_REROUTE_NETS)]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  foreach line $lines {
+    set name [string trim $line]
+    if {$name eq ""} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      utl::error FLW 997 "eco: net $name of SF_ECO_REROUTE_NETS not found"
+    }
+    if {[$net isSpecial] || [dict exists $reroute [$net getName]]} {
+      continue
+    }
+    mark_changed $net
+    dict set reroute [$net getName] marker
+    utl::info FLW 988 "eco: net [$net getName] named by a marker is routed again"
+  }
+}
 if {$route_mode eq "incremental"} {
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getNonDefaultRule] eq "NULL"
@@ -283,7 +309,7 @@ if {$route_mode eq "incremental"} {
   }
 }
 
-set touched [dict create edit 0 rule 0 pin 0]
+set touched [dict create edit 0 rule 0 pin 0 marker 0]
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
@@ -307,10 +333,10 @@ foreach net [$block getNets] {
     utl::info FLW 986 "eco: net $name is routed again ($cause)"
   }
 }
-set total [expr {[dict get $touched edit] + [dict get $touched rule] + [dict get $touched pin]}]
+set total [expr {[dict get $touched edit] + [dict get $touched rule] + [dict get $touched pin] + [dict get $touched marker]}]
 if {$route_mode eq "incremental"} {
-  utl::info FLW 983 [format "eco: incremental routing, %d nets to route again: %d touched by the edits, %d with a non-default rule, %d of pins named by DRT-1231" \
-    $total [dict get $touched edit] [dict get $touched rule] [dict get $touched pin]]
+  utl::info FLW 983 [format "eco: incremental routing, %d nets to route again: %d touched by the edits, %d with a non-default rule, %d of pins named by DRT-1231, %d named by markers" \
+    $total [dict get $touched edit] [dict get $touched rule] [dict get $touched pin] [dict get $touched marker]]
 } else {
   utl::info FLW 983 "eco: full routing, $total nets to route again (every signal net)"
 }
