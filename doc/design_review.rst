@@ -293,13 +293,19 @@ block.
        iterations, and the full route stays as a fallback that
        ``eco_route.txt`` states with the nets kept, the nets routed again and
        the time.
-     - the ECO stage of the release 1.1 run (run record "Release 1.1")
+     - the ECO stage of the release 1.1 run: incremental on the third try,
+       60,032 nets kept and 144 routed again (run record "Hand-off fixes and
+       the release 1.1 run")
    * - 25
      - Hold at FF was +7.3 ps, from ``scan_in[2]`` with an input delay of 0.
        Flat timing at a top reads hold inside a block 4 to 6 ps worse than the
        block alone.
      - medium
-     - The ECO and the threshold-voltage swap keep at least 10 ps of hold at
-       every corner, ports included, with margin for the difference between
-       the flow's timing and sign-off's.
-     - ``signoff`` slack of the release 1.1 run
+     - The ECO repairs hold to 14 ps (release 1.0 gave ``repair_timing`` its
+       margin in seconds where it reads picoseconds, so it repaired to zero),
+       and the threshold-voltage swap keeps a floor of 13 ps. Not closed: the
+       ECO's routing after the repair lowered the worst hold at FF to +1.9 ps
+       (``scan_in[1]``) and +9.6 ps (``req_addr[13]``). Register paths keep
+       +14.7 ps. A repair after the ECO's routing is the next step.
+     - ``signoff`` slack of the release 1.1 run (run record "Hand-off fixes and
+       the release 1.1 run")

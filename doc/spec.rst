@@ -569,13 +569,15 @@ Verification
 Known weaknesses
 ----------------
 
-- Hold at the fast corner has 7.3 ps of slack on a path from the ``scan_in[2]``
-  port, whose input delay the top sets, and 10.7 ps between registers (run
-  record "Fixed outline, ECO routing and the release run"). Flat timing at a
-  top level can read hold inside a block a few picoseconds worse than the block
-  alone. Setup at the slow corner has 30.5 ps, after 316 cells of the
-  near-critical paths were swapped to SLVT on the routed database; before the
-  swap it had 7.6 ps.
+- Hold at the fast corner has +1.9 ps of slack on the path from the
+  ``scan_in[1]`` port to the first flop of its chain, and +9.6 ps from
+  ``req_addr[13]``, both with the input delay of 0 that the top sets. Between
+  registers it has +14.7 ps. Flat timing at a top level can read hold inside a
+  block 4 to 6 ps worse than the block alone. The ECO repairs hold to 14 ps
+  before its routing, and routing the trunk and marker nets again lowered it
+  afterwards, with no repair after the routing (run record "Hand-off fixes and
+  the release 1.1 run"). Setup at the slow corner has +43.8 ps, after 133
+  cells were swapped to SLVT on the routed database.
 
 - The register port's handshake has one acknowledge level. A clk-domain reset
   that arrives while an access is being acknowledged can make the clk side
@@ -588,17 +590,20 @@ Known weaknesses
   and double errors are specified.
 - The bench's rate figure moves by about 0.005 between seeds, and by a similar
   amount between functionally identical builds of the same seed.
-- The ECO stage cannot yet keep the routed wires. In the release run, its
-  incremental routing got past the missing access point (DRT-1231) by routing
-  the named pin's net again, but then left violations around the root of the
-  register clock tree that the router could not clear, so the stage routed
-  every signal net again (run record "Fixed outline, ECO routing and the
-  release run"). A metal-only change after the release keeps the cells and
-  their places but not the wires.
-- The timing models leave the top more input margin than the block's own timing
-  of the same budget, 5 to 42 ps depending on the port (for ``req_addr``
-  56.2 ps against 30.5 ps at SS), and their setup and hold constraints are
-  scalars that do not follow the input transition. One cause is found:
-  ``write_timing_model`` does not apply the constraints' timing derates
-  (``make model-derate-probe``). The integration notes tell the top to budget
-  by the block's own slack.
+- The ECO keeps the routed wires, but only after retries. In the release 1.1
+  run the first try stopped on a kept pin without an access point (DRT-1231)
+  and the second left 9 markers against kept wires, which the router does not
+  move. The third try, which also routed the nets of those markers again,
+  routed clean with the wires of 60,032 nets kept. The stage took 44 minutes.
+- The ECO stage's hash covers its scripts (``flow/eco_extract.tcl``,
+  ``flow/eco.tcl``, ``flow/eco_route.tcl``) but not the Makefile recipe that
+  runs the tries, so a change of ``ECO_ITERATIONS``, ``ECO_ROUNDS`` or the
+  retry rules alone does not run the stage again. Run ``make run-eco`` by
+  hand after such a change.
+- The timing models are moved to the block's own timing of each port's budget
+  (integration notes, section Timing models). The views check compares them
+  with figures that the same session measures, and only ``make
+  model-derate-probe`` measures four ports independently. The models carry
+  the block's derates, so a top that derates the block's instance counts them
+  twice, which is pessimistic. Their setup and hold constraints are scalars
+  that do not follow the input transition.

@@ -25,3 +25,7 @@ vt_swap_signoff,6_final,29.9,0.0,6.7,0,,,0 judged (31568 stock-rule markers),265
 final_full_signoff,6_final,29.9,0.0,6.7,0,,,0 judged (31568 stock-rule markers),26583,8099.6,57.3,make signoff of 49406fa in a fresh clone with an empty build folder on eight threads (2 h 47 min); ECO one hold buffer; 302 cells swapped to SLVT; SIGNOFF PASS with 29 checks passed (record 20 of 20); figures equal to the c467949 run
 release_signoff,6_final,30.5,0.0,7.3,0,,,0 judged (31516 stock-rule markers),26583,8099.6,57.3,make signoff of 2eb8832 in a clean clone with an empty build folder on eight threads on the fixed outline; ECO tried incremental routing twice (DRT-1231 then 169 violations around the clock root) and routed in full; 316 cells swapped to SLVT; SIGNOFF PASS with 28 checks passed and the die_area_um2 goal; release 1.0
 eco_ndr_trial,5_4_eco,2.2,,8.0,,,,0 router violations,26583,,,incremental ECO on a copy of the release run's routed database with the 14 nets that carry a non-default rule routed again: 60400 nets kept their wires and detailed routing ended clean in 3 iterations and 17 min; figures before the SLVT swap; not signed off
+pins_buffers_place,3_place,-22.6,-40.9,19.8,2,,,not routed,26583,,55.3,make place of 6920b9e (pin plan and port buffers) on four threads; placement parasitics; worst path binv_ack through its BUFx2 at the pin; flow setup +11.7 ps after the clock tree
+eco_trials_1_0_database,5_4_eco,,,,,,,2 router violations,26583,,,incremental ECO trials on a copy of the release 1.0 routed database: hold to 15 ps took 147 buffers and ran out of memory at 25 markers; hold to 14 ps took 30 buffers and left 2 M2 shorts against kept wires at iteration 8 and at 20; not signed off
+integrated_first_signoff,6_final,40.0,0.0,6.7,0,,,0 judged (31611 stock-rule markers),26583,8138.2,57.5,make signoff of 0105bec in a clean clone on eight threads (166 min); ECO try 1 DRT-1231 and try 2 9 violations then full route; 163 cells swapped to SLVT; SIGNOFF PASS with 28 checks passed; not the release
+release_1_1_signoff,6_final,43.8,0.0,1.9,0,,,0 judged (31753 stock-rule markers),26583,8138.2,57.5,make signoff of 5d925f1 in a clean clone with an empty build folder on eight threads (141 min); ECO incremental on try 3 with 60032 nets kept and 144 routed again; 133 cells swapped to SLVT; SIGNOFF PASS with 28 checks passed and the die_area_um2 goal; release 1.1
