@@ -37,9 +37,9 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   'DONT_USE_CELLS=$(DONT_USE)' \
   'FILL_CELLS=$(FILL)'
 
-.PHONY: all platform check-memories synth floorplan place early check-floorplan floorplan-faults ci model xcheck mutant-equivalence \
+.PHONY: all platform check-memories synth floorplan place early check-floorplan floorplan-faults fast-reference-faults ci model xcheck mutant-equivalence \
         run-synth run-floorplan run-place synth-ways place-report image cts route final gds views signoff \
-        run-cts run-route run-eco eco run-vt vt run-final clock-report scan-shift routed-image spare-image integration-tables model-derate-probe \
+        run-cts run-route run-eco eco-round eco run-vt vt run-final clock-report scan-shift routed-image spare-image integration-tables model-derate-probe \
         views-check \
         clean FORCE
 
@@ -164,6 +164,11 @@ check-floorplan: place
 floorplan-faults: place
 	sh scripts/check_floorplan_faults.sh $(RESULTS)/3_place.odb $(REPORTS)/synth_cells.txt $(FLOW_WORK)/floorplan_faults
 
+# The ECO's fast-corner reference of the input budgets must stop on
+# constraints that it cannot read.
+fast-reference-faults: place
+	sh scripts/check_fast_reference_faults.sh $(RESULTS)/3_place.odb $(FLOW_WORK)/fast_reference_faults
+
 ci:
 	$(SIGNOFF) run signoff/sf_slice.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/sf_slice.ci
 	$(MAKE) xcheck
@@ -174,6 +179,7 @@ ci:
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) floorplan-faults
+	$(MAKE) fast-reference-faults
 
 model:
 	$(MAKE) -C model
@@ -231,9 +237,12 @@ route: $(STAMPS)/route.done
 # rewrites the wires in memory. Normally only the nets that the edits touch,
 # and the nets with a non-default rule, are routed again. If that routing
 # fails, every signal net is routed again, and eco_route.txt says which was
-# done and why.
+# done and why. The stage runs in hold rounds: each round after the first
+# starts from the database and SPEF that the round before routed, as long as
+# the flow's own timing of that routing still has a pin over the slew limit
+# or hold under ECO_HOLD_AIM ps at the fast corner.
 $(STAMPS)/eco.hash: $(STAMPS)/route.hash FORCE
-	@scripts/stage_hash.sh $@ $< flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl
+	@scripts/stage_hash.sh $@ $< flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/fast_reference.tcl Makefile@ECO
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done FORCE
 	@cmp -s $< $@ || { $(MAKE) --no-print-directory run-eco && cp $< $@; }
@@ -244,12 +253,18 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done FORCE
 # cleared the last markers of the full routes, so the bound lies just past it.
 ECO_ITERATIONS ?= 8
 
+# Hold rounds, and the flow's hold (ps) that ends them. The aim equals the
+# hold trigger in flow/eco.tcl.
+ECO_HOLD_ROUNDS ?= 3
+ECO_HOLD_AIM ?= 12
+
 # eco_pass MODE SUFFIX: the edits, then the routing unless there was nothing
 # to mend
 ECO_PINS := $(abspath $(RESULTS))/5_eco_reroute_pins.txt
 ECO_NETS := $(abspath $(RESULTS))/5_eco_reroute_nets.txt
 ECO_ENV = SF_ECO_ROUTE=$(1) SF_ECO_END_ITERATION=$(ECO_ITERATIONS) SF_ECO_REROUTE_PINS=$(ECO_PINS) \
-  SF_ECO_REROUTE_NETS=$(ECO_NETS)
+  SF_ECO_REROUTE_NETS=$(ECO_NETS) SF_ECO_ROUND=$(ECO_ROUND) SF_ECO_INPUT=$(ECO_INPUT) \
+  SF_ECO_SPEF=$(abspath $(RESULTS))/$(ECO_SPEF)
 define eco_pass
 $(ECO_ENV) $(ORFS) RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco$(2) run && \
   { grep -q "FLW-0982" $(LOGS)/5_4_eco$(2).log \
@@ -265,27 +280,62 @@ printf 'eco_route: violations by iteration:%s\n' \
   "$$(awk '/DRT-0195\] Start/ { started = 1 } started && /Completing 100% with/ { printf " %s", $$4; started = 0 }' $(LOGS)/5_4_eco_route$(1).log)"
 endef
 
-# The incremental routing gets ECO_ROUNDS tries. After each DRT-1231 (a kept
-# pin without an access point) the pin that the router names is added to
-# $(ECO_PINS), and its net is routed again in the next try. A try that ends
-# with violations adds the nets named in its markers to $(ECO_NETS), so that
-# the next try routes both sides of each short again, since the router does
-# not move a kept wire. A try that names nothing new, more than
-# ECO_MARKER_NETS nets, or fails in another way ends the tries.
+# The incremental routing of a round gets ECO_ROUNDS tries. After each
+# DRT-1231 (a kept pin without an access point) the pin that the router
+# names is added to $(ECO_PINS), and its net is routed again in the next try.
+# A try that ends with violations adds the nets named in its markers to
+# $(ECO_NETS), so that the next try routes both sides of each short again,
+# since the router does not move a kept wire. A try that names nothing new,
+# more than ECO_MARKER_NETS nets, or fails in another way ends the tries.
 ECO_ROUNDS ?= 5
 ECO_MARKER_NETS ?= 100
 ECO_REPORT := $(REPORTS)/eco_route.txt
+ECO_ROUND ?= 1
+ECO_INPUT ?= 5_route_drt.odb
+ECO_SPEF ?= 5_eco_before.spef
 run-eco:
-	rm -f $(ECO_REPORT) $(ECO_REPORT).tries $(LOGS)/5_4_eco*.log $(ECO_PINS) $(ECO_NETS)
-	touch $(ECO_PINS) $(ECO_NETS) $(ECO_REPORT).tries
+	rm -f $(ECO_REPORT) $(ECO_REPORT).* $(LOGS)/5_4_eco*.log $(RESULTS)/5_eco_round*.odb $(RESULTS)/5_eco_round*.spef
 	$(ORFS) RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=5_4_eco_extract run
 	@grep -q "FLW-0980" $(LOGS)/5_4_eco_extract.log || { echo "eco: the extraction did not finish"; exit 1; }
+	@input=5_route_drt.odb; spef=5_eco_before.spef; hold_round=1; \
+	while :; do \
+	  $(MAKE) --no-print-directory eco-round ECO_ROUND=$$hold_round ECO_INPUT=$$input ECO_SPEF=$$spef || exit 1; \
+	  cat $(ECO_REPORT).r$$hold_round >> $(ECO_REPORT); \
+	  after=$$(sed -n 's/^\[INFO FLW-0981\] eco after: \([0-9]*\) pins over the slew limit, worst hold \([-0-9.]*\) ps.*/\1 \2/p' \
+	    $(LOGS)/5_4_eco_route_r$${hold_round}_*.log 2>/dev/null | tail -1); \
+	  if [ -z "$$after" ]; then \
+	    echo "eco_route: round $$hold_round: nothing was to mend, the rounds end" | tee -a $(ECO_REPORT); break; \
+	  fi; \
+	  set -- $$after; \
+	  if [ "$$1" -eq 0 ] && awk -v hold="$$2" -v aim=$(ECO_HOLD_AIM) 'BEGIN { exit !(hold >= aim) }'; then \
+	    echo "eco_route: round $$hold_round: routed with $$1 pins over the slew limit and worst hold $$2 ps, at or above $(ECO_HOLD_AIM) ps, the rounds end" | tee -a $(ECO_REPORT); break; \
+	  fi; \
+	  if [ $$hold_round -ge $(ECO_HOLD_ROUNDS) ]; then \
+	    echo "eco_route: round $$hold_round: routed with $$1 pins over the slew limit and worst hold $$2 ps, under $(ECO_HOLD_AIM) ps after the last of $(ECO_HOLD_ROUNDS) rounds" | tee -a $(ECO_REPORT); break; \
+	  fi; \
+	  echo "eco_route: round $$hold_round: routed with $$1 pins over the slew limit and worst hold $$2 ps, another round follows" | tee -a $(ECO_REPORT); \
+	  cp $(RESULTS)/5_route.odb $(RESULTS)/5_eco_round$$hold_round.odb; \
+	  cp $(RESULTS)/5_eco.spef $(RESULTS)/5_eco_round$$hold_round.spef; \
+	  input=5_eco_round$$hold_round.odb; spef=5_eco_round$$hold_round.spef; \
+	  hold_round=$$((hold_round + 1)); \
+	done
+	@cat $(ECO_REPORT)
+	@grep -hE "FLW-09(7[79]|8[0-57-9]|9[0-9])" $(LOGS)/5_4_eco*.log
+	@grep -qhE "FLW-0982|eco after" $(LOGS)/5_4_eco*.log || { echo "eco: the stage did not finish"; exit 1; }
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_eco.odb
+
+# One hold round of the ECO, from ECO_INPUT and ECO_SPEF in the results
+# folder. Its record goes to $(ECO_REPORT).rROUND.
+ROUND_REPORT = $(ECO_REPORT).r$(ECO_ROUND)
+eco-round:
+	rm -f $(ROUND_REPORT) $(ROUND_REPORT).tries $(ECO_PINS) $(ECO_NETS)
+	touch $(ECO_PINS) $(ECO_NETS) $(ROUND_REPORT).tries
 	@used=""; reason=""; round=1; \
 	while [ $$round -le $(ECO_ROUNDS) ]; do \
-	  if $(call eco_pass,incremental,_try$$round); then used=_try$$round; break; fi; \
-	  reason=$$(cat $(LOGS)/5_4_eco_try$$round.log $(LOGS)/5_4_eco_route_try$$round.log 2>/dev/null | grep -E "^\[ERROR" | head -1); \
+	  if $(call eco_pass,incremental,_r$(ECO_ROUND)_try$$round); then used=_r$(ECO_ROUND)_try$$round; break; fi; \
+	  reason=$$(cat $(LOGS)/5_4_eco_r$(ECO_ROUND)_try$$round.log $(LOGS)/5_4_eco_route_r$(ECO_ROUND)_try$$round.log 2>/dev/null | grep -E "^\[ERROR" | head -1); \
 	  [ -n "$$reason" ] || reason="no error in the logs, the tool was stopped (out of memory?)"; \
-	  echo "eco_route: try $$round failed: $$reason" | tee -a $(ECO_REPORT).tries; \
+	  echo "eco_route: round $(ECO_ROUND): try $$round failed: $$reason" | tee -a $(ROUND_REPORT).tries; \
 	  pin=$$(printf '%s\n' "$$reason" | sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p'); \
 	  if [ -n "$$pin" ]; then \
 	    if grep -qxF -- "$$pin" $(ECO_PINS); then break; fi; \
@@ -296,35 +346,32 @@ run-eco:
 	    count=$$(printf '%s' "$$nets" | grep -c . || true); \
 	    if [ "$$count" -eq 0 ] || [ "$$count" -gt $(ECO_MARKER_NETS) ]; then break; fi; \
 	    printf '%s\n' "$$nets" >> $(ECO_NETS); \
-	    echo "eco_route: try $$round left markers on $$count nets not yet routed again" | tee -a $(ECO_REPORT).tries; \
+	    echo "eco_route: round $(ECO_ROUND): try $$round left markers on $$count nets not yet routed again" | tee -a $(ROUND_REPORT).tries; \
 	  else \
 	    break; \
 	  fi; \
 	  round=$$((round + 1)); \
 	done; \
 	if [ -n "$$used" ] && grep -q "FLW-0982" $(LOGS)/5_4_eco$$used.log; then \
-	  echo "eco_route: none, because nothing was to mend" > $(ECO_REPORT); \
+	  echo "eco_route: round $(ECO_ROUND): none, because nothing was to mend" > $(ROUND_REPORT); \
 	elif [ -n "$$used" ]; then \
 	  if [ $$round = 1 ]; then why="the first try routed clean"; \
 	  else why="after $$((round - 1)) failed tries, with the nets of the pins named by DRT-1231 and of the markers routed again"; fi; \
-	  echo "eco_route: incremental, try $$round, $$why" > $(ECO_REPORT); \
+	  echo "eco_route: round $(ECO_ROUND): incremental, try $$round, $$why" > $(ROUND_REPORT); \
 	else \
-	  tries=$$(wc -l < $(ECO_REPORT).tries); \
-	  echo "eco_route: full, because the incremental routing failed after $$tries tries: $$reason" | tee $(ECO_REPORT); \
-	  if ! { $(call eco_pass,full,_full); }; then \
-	    cat $(ECO_REPORT).tries >> $(ECO_REPORT); echo "eco_route: the full routing failed too" | tee -a $(ECO_REPORT); exit 1; \
+	  tries=$$(wc -l < $(ROUND_REPORT).tries); \
+	  echo "eco_route: round $(ECO_ROUND): full, because the incremental routing failed after $$tries tries: $$reason" | tee $(ROUND_REPORT); \
+	  if ! { $(call eco_pass,full,_r$(ECO_ROUND)_full); }; then \
+	    cat $(ROUND_REPORT).tries >> $(ROUND_REPORT); echo "eco_route: round $(ECO_ROUND): the full routing failed too" | tee -a $(ROUND_REPORT); exit 1; \
 	  fi; \
-	  used=_full; \
+	  used=_r$(ECO_ROUND)_full; \
 	fi; \
-	cat $(ECO_REPORT).tries >> $(ECO_REPORT); \
-	sed 's/^/eco_route: pin routed again: /' $(ECO_PINS) >> $(ECO_REPORT); \
-	sed 's/^/eco_route: net of a marker routed again: /' $(ECO_NETS) >> $(ECO_REPORT); \
-	if ! grep -q "FLW-0982" $(LOGS)/5_4_eco$$used.log; then { $(call eco_facts,$$used); } >> $(ECO_REPORT); fi
-	@rm -f $(ECO_REPORT).tries
-	@cat $(ECO_REPORT)
-	@grep -hE "FLW-09(79|8[0-57-9]|9[0-9])" $(LOGS)/5_4_eco*.log
-	@grep -qhE "FLW-0982|eco after" $(LOGS)/5_4_eco*.log || { echo "eco: the stage did not finish"; exit 1; }
-	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_eco.odb
+	cat $(ROUND_REPORT).tries >> $(ROUND_REPORT); \
+	sed 's/^/eco_route: round $(ECO_ROUND): pin routed again: /' $(ECO_PINS) >> $(ROUND_REPORT); \
+	sed 's/^/eco_route: round $(ECO_ROUND): net of a marker routed again: /' $(ECO_NETS) >> $(ROUND_REPORT); \
+	grep -h "FLW-0977" $(LOGS)/5_4_eco$$used.log | sed 's/^\[INFO FLW-0977\] /eco_route: /' >> $(ROUND_REPORT); \
+	if ! grep -q "FLW-0982" $(LOGS)/5_4_eco$$used.log; then { $(call eco_facts,$$used); } | sed 's/^eco_route: /eco_route: round $(ECO_ROUND): /' >> $(ROUND_REPORT); fi
+	@rm -f $(ROUND_REPORT).tries
 
 eco: $(STAMPS)/eco.done
 

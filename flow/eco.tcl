@@ -1,5 +1,19 @@
+# ROUND
+# The stage runs in rounds. Round 1 starts from the detailed router's
+# database and the SPEF extracted from it. Each later round starts from the
+# database that the round before routed, and from its SPEF, so that it
+# repairs hold on the parasitics of the routing that it will keep.
+foreach name {SF_ECO_ROUND SF_ECO_INPUT SF_ECO_SPEF} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    puts "eco: $name is not set"
+    exit 1
+  }
+}
+set eco_round $::env(SF_ECO_ROUND)
+set eco_input $::env(SF_ECO_INPUT)
+set eco_spef $::env(SF_ECO_SPEF)
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route_drt.odb 5_route.sdc
+load_design $eco_input 5_route.sdc
 set ::clock_tree_built 1
 source $::env(SF_FLOW_SDC)
 set_propagated_clock [all_clocks]
@@ -17,17 +31,24 @@ if {$route_mode ni {incremental full}} {
 # LIMITS (ps)
 # The specification allows 320 ps of transition. The ECO starts when a pin
 # is over 310 ps and then repairs slew to 300 ps.
-# Sign-off needs 10 ps of hold at the fast corner on every path, ports
-# included, and the flow's hold came within a few ps of sign-off's. So the
-# ECO starts below 13 ps and repairs to 14 ps, and the swap stage keeps a
-# floor of 13 ps. A margin of 15 ps took 147 hold buffers on the 1.0
-# database (144 endpoints lie under 15 ps, 29 under 14), and their
-# incremental routing still had 25 markers after six iterations.
+# The block keeps at least 10 ps of hold at the fast corner on every path,
+# ports included, for a top's flat timing. A round starts when a path is
+# under 12 ps and repairs every path under 14 ps to 14 ps, and the swap stage
+# keeps a floor of 12 ps. The 2 ps between them are for the routing that
+# follows: the repair times a new buffer's nets by the global router's
+# estimate, and routing moved repaired paths by about 2 ps in the release
+# 1.1 run (by 10 ps on scan_in[1], whose new buffer was estimated to drive
+# 10.6 fF and drove 6.8 fF once routed). A round that leaves a path under
+# 12 ps is followed by another (Makefile, ECO). A margin of 15 ps took 147
+# hold buffers on the 1.0 database (144 endpoints lie under 15 ps, 29 under
+# 14), and their incremental routing still had 25 markers after six
+# iterations; a margin of 17 ps on the release 1.1 database took 1,368.
 # repair_timing takes its margin in the library's unit (ps).
 set slew_trigger 310
 set slew_limit 300
-set hold_trigger 13
+set hold_trigger 12
 set hold_margin 14
+utl::info FLW 977 "eco round $eco_round: from $eco_input and [file tail $eco_spef], hold repaired to $hold_margin ps if under $hold_trigger ps"
 set_max_transition $slew_trigger [current_design]
 
 # PARASITICS
@@ -35,8 +56,10 @@ set_max_transition $slew_trigger [current_design]
 # extraction rewrites the wires that the ECO keeps. Each corner reads the one
 # SPEF.
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_before.spef
+  read_spef -corner $corner $eco_spef
 }
+source $::env(SF_FLOW_DIR)/fast_reference.tcl
+sf_fast_reference_inputs
 
 proc eco_report {label} {
   set slew_pins [sta::max_slew_violation_count]
@@ -51,8 +74,8 @@ lassign [eco_report before] slew_pins hold_slack
 report_check_types -max_slew -violators
 if {$slew_pins == 0 && $hold_slack >= $hold_trigger} {
   utl::info FLW 982 "eco: nothing to mend, the routed database is passed on unchanged"
-  file copy -force $::env(RESULTS_DIR)/5_route_drt.odb $::env(RESULTS_DIR)/5_route.odb
-  file copy -force $::env(RESULTS_DIR)/5_eco_before.spef $::env(RESULTS_DIR)/5_eco.spef
+  file copy -force $::env(RESULTS_DIR)/$eco_input $::env(RESULTS_DIR)/5_route.odb
+  file copy -force $eco_spef $::env(RESULTS_DIR)/5_eco.spef
   exit
 }
 

@@ -37,6 +37,8 @@ write_spef $::env(RESULTS_DIR)/5_eco.spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_eco.spef
 }
+source $::env(SF_FLOW_DIR)/fast_reference.tcl
+sf_fast_reference_inputs
 set_max_transition 300 [current_design]
 utl::info FLW 981 [format "eco after: %d pins over the slew limit, worst hold %.1f ps, worst setup %.1f ps" \
   [sta::max_slew_violation_count] [expr {[sta::worst_slack_cmd min] * 1e12}] \

@@ -20,16 +20,19 @@ set spef $::env(RESULTS_DIR)/5_eco.spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
+source $::env(SF_FLOW_DIR)/fast_reference.tcl
+sf_fast_reference_inputs
 
 # TARGETS (ps)
 # Setup paths under 30 ps of slack are worked on. A cell is swapped only if
 # every path through it still has 23 ps of hold slack, and a swap that
-# leaves a path through the cell under 13 ps of hold is undone. Sign-off
-# needs 10 ps of hold at the fast corner and read up to a few ps apart from
-# the flow, so the floor matches the ECO's trigger of 13 ps.
+# leaves a path through the cell under 12 ps of hold is undone. The block
+# keeps at least 10 ps of hold at the fast corner, and the floor matches the
+# ECO's hold trigger of 12 ps, in the same view of the input budgets
+# (flow/fast_reference.tcl).
 set setup_target 30
 set hold_guard 23
-set hold_floor 13
+set hold_floor 12
 set rounds 4
 
 proc vt_report {label} {
