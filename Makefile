@@ -254,9 +254,12 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done FORCE
 ECO_ITERATIONS ?= 8
 
 # Hold rounds, and the flow's hold (ps) that ends them. The aim equals the
-# hold trigger in flow/eco.tcl.
-ECO_HOLD_ROUNDS ?= 3
+# hold trigger in flow/eco.tcl. A later round gets ECO_LATER_TRIES
+# incremental tries and no full route: if they fail, the database that the
+# round before routed is kept.
+ECO_HOLD_ROUNDS ?= 2
 ECO_HOLD_AIM ?= 12
+ECO_LATER_TRIES ?= 3
 
 # eco_pass MODE SUFFIX: the edits, then the routing unless there was nothing
 # to mend
@@ -291,6 +294,7 @@ ECO_ROUNDS ?= 5
 ECO_MARKER_NETS ?= 100
 ECO_REPORT := $(REPORTS)/eco_route.txt
 ECO_ROUND ?= 1
+ECO_FALLBACK ?= 1
 ECO_INPUT ?= 5_route_drt.odb
 ECO_SPEF ?= 5_eco_before.spef
 run-eco:
@@ -299,7 +303,15 @@ run-eco:
 	@grep -q "FLW-0980" $(LOGS)/5_4_eco_extract.log || { echo "eco: the extraction did not finish"; exit 1; }
 	@input=5_route_drt.odb; spef=5_eco_before.spef; hold_round=1; \
 	while :; do \
-	  $(MAKE) --no-print-directory eco-round ECO_ROUND=$$hold_round ECO_INPUT=$$input ECO_SPEF=$$spef || exit 1; \
+	  if [ $$hold_round -eq 1 ]; then \
+	    $(MAKE) --no-print-directory eco-round ECO_ROUND=1 ECO_INPUT=$$input ECO_SPEF=$$spef || exit 1; \
+	  elif ! $(MAKE) --no-print-directory eco-round ECO_ROUND=$$hold_round ECO_INPUT=$$input ECO_SPEF=$$spef \
+	      ECO_ROUNDS=$(ECO_LATER_TRIES) ECO_FALLBACK=0; then \
+	    cat $(ECO_REPORT).r$$hold_round >> $(ECO_REPORT) 2>/dev/null; \
+	    cp $(RESULTS)/$$input $(RESULTS)/5_route.odb; cp $(RESULTS)/$$spef $(RESULTS)/5_eco.spef; \
+	    echo "eco_route: round $$hold_round: the incremental routing failed, so the database that round $$((hold_round - 1)) routed is kept and the rounds end" | tee -a $(ECO_REPORT); \
+	    break; \
+	  fi; \
 	  cat $(ECO_REPORT).r$$hold_round >> $(ECO_REPORT); \
 	  after=$$(sed -n 's/^\[INFO FLW-0981\] eco after: \([0-9]*\) pins over the slew limit, worst hold \([-0-9.]*\) ps.*/\1 \2/p' \
 	    $(LOGS)/5_4_eco_route_r$${hold_round}_*.log 2>/dev/null | tail -1); \
@@ -358,6 +370,10 @@ eco-round:
 	  if [ $$round = 1 ]; then why="the first try routed clean"; \
 	  else why="after $$((round - 1)) failed tries, with the nets of the pins named by DRT-1231 and of the markers routed again"; fi; \
 	  echo "eco_route: round $(ECO_ROUND): incremental, try $$round, $$why" > $(ROUND_REPORT); \
+	elif [ "$(ECO_FALLBACK)" != 1 ]; then \
+	  cat $(ROUND_REPORT).tries >> $(ROUND_REPORT); \
+	  echo "eco_route: round $(ECO_ROUND): the incremental routing failed after $$((round - 1)) tries, and this round has no full route: $$reason" | tee -a $(ROUND_REPORT); \
+	  exit 1; \
 	else \
 	  tries=$$(wc -l < $(ROUND_REPORT).tries); \
 	  echo "eco_route: round $(ECO_ROUND): full, because the incremental routing failed after $$tries tries: $$reason" | tee $(ROUND_REPORT); \

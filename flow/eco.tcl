@@ -204,7 +204,82 @@ for {set round 0} {$round < 3} {incr round} {
 }
 
 # HOLD
-repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
+# Round 1 lets repair_timing place its buffers, which it shares between
+# endpoints and often puts on a driver's net of several loads. Such a net is
+# routed again as a whole, and its delay to the loads that the buffer does
+# not take moves with the new route: in the second round of a trial on the
+# release 1.1 database, a buffer on req_addr[11]'s net left the path to
+# gen_bank[1].u_queue.ring[2][20] at 7.2 ps where the repair had read
+# 14 ps. Later rounds therefore put one buffer at a time in front of each
+# endpoint under the margin, on the endpoint's own net, and leave the
+# drivers' nets as they were routed. A buffer goes in only where setup at
+# the endpoint keeps at least endpoint_setup_guard ps for it.
+set endpoint_buffer BUFx2_ASAP7_75t_L
+set endpoint_setup_guard 60
+set endpoint_passes 4
+
+proc endpoint_hold_buffers {margin} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inserted 0
+  for {set pass 0} {$pass < $::endpoint_passes} {incr pass} {
+    # The paths go stale with the first new buffer, so only their endpoints
+    # are kept, and each endpoint's slack is read again before its buffer.
+    set pins {}
+    foreach path [find_timing_paths -path_delay min -corner fast -slack_max $margin \
+                    -group_path_count 100000 -endpoint_path_count 1] {
+      lappend pins [get_property $path endpoint]
+    }
+    set added 0
+    foreach pin $pins {
+      set name [get_full_name $pin]
+      set slack [get_property $pin slack_min]
+      if {$slack >= $margin} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || $iterm eq ""} {
+        utl::warn FLW 973 [format "eco: hold at %s is %.1f ps, and it is a port: no endpoint buffer" $name $slack]
+        continue
+      }
+      set inst [$iterm getInst]
+      set net [$iterm getNet]
+      if {[$inst isDoNotTouch] || $net eq "NULL" || [$net isDoNotTouch]} {
+        utl::warn FLW 973 [format "eco: hold at %s is %.1f ps, on a dont_touch cell or net: no endpoint buffer" $name $slack]
+        continue
+      }
+      set setup [get_property $pin slack_max]
+      if {$setup < $::endpoint_setup_guard} {
+        utl::warn FLW 973 [format "eco: hold at %s is %.1f ps, but setup there is %.1f ps: no endpoint buffer" $name $slack $setup]
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        set box [$inst getBBox]
+        set x [$box xMin]
+        set y [$box yMin]
+      }
+      incr inserted
+      insert_buffer -buffer_cell $::endpoint_buffer -load_pins [list $pin] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name eco_hold_$inserted -net_name eco_hold_net_$inserted
+      utl::info FLW 972 [format "eco: endpoint buffer eco_hold_%d before %s, hold %.1f ps, setup %.1f ps" \
+        $inserted $name $slack $setup]
+      incr added
+    }
+    if {$added == 0} {
+      break
+    }
+  }
+  utl::info FLW 976 [format "eco: %d endpoint buffers, worst hold now %.1f ps (before routing)" \
+    $inserted [expr {[sta::worst_slack_cmd min] * 1e12}]]
+}
+
+if {$eco_round == 1} {
+  repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
+} else {
+  endpoint_hold_buffers $hold_margin
+}
 
 # Only new and resized cells move.
 foreach inst $kept {
@@ -378,9 +453,77 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 987 "eco: $kept_wires nets keep their wires, $guided nets have guides"
-foreach name [dict keys $reroute] {
-  if {[llength [[$block findNet $name] getGuides]] == 0} {
-    utl::error FLW 995 "eco: net $name, to be routed again, has no guides"
+
+# The incremental global route gives no guides to a net whose pins all lie in
+# one gcell (0.57 um square here), such as the net from a driver to an
+# endpoint buffer placed beside the driver's old load. Such a net gets the
+# guides that the global router draws for a pin's gcell: the gcells around
+# its pins on M1 (with the pins), M2 and M3.
+proc grid_below {lines value} {
+  set found [lindex $lines 0]
+  foreach line $lines {
+    if {$line <= $value} {
+      set found $line
+    }
+  }
+  return $found
+}
+proc grid_above {lines value limit} {
+  foreach line $lines {
+    if {$line > $value} {
+      return $line
+    }
+  }
+  return $limit
+}
+set grid [$block getGCellGrid]
+set grid_x [lsort -integer [$grid getGridX]]
+set grid_y [lsort -integer [$grid getGridY]]
+set die [$block getDieArea]
+set tech [ord::get_db_tech]
+set local_guided 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getGuides]] > 0
+      || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  set x0 ""
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    if {$x0 eq ""} {
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    } else {
+      set x0 [expr {min($x0, [$box xMin])}]
+      set y0 [expr {min($y0, [$box yMin])}]
+      set x1 [expr {max($x1, [$box xMax])}]
+      set y1 [expr {max($y1, [$box yMax])}]
+    }
+  }
+  if {$x0 eq "" || [llength [$net getBTerms]] > 0} {
+    utl::error FLW 995 "eco: net [$net getName], to be routed, has no guides and a port"
+  }
+  set gx0 [grid_below $grid_x $x0]
+  set gy0 [grid_below $grid_y $y0]
+  set gx1 [grid_above $grid_x $x1 [$die xMax]]
+  set gy1 [grid_above $grid_y $y1 [$die yMax]]
+  foreach {layer via term} {M1 M2 1 M2 M3 0 M3 M3 0} {
+    set guide [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] \
+                 [odb::new_Rect $gx0 $gy0 $gx1 $gy1] 0]
+    $guide setIsConnectedToTerm $term
+  }
+  incr local_guided
+  utl::info FLW 969 "eco: net [$net getName] lies in gcells ($gx0 $gy0) to ($gx1 $gy1) and gets guides on M1 to M3"
+}
+utl::info FLW 968 "eco: $local_guided nets without guides from the global route got guides of their gcells"
+
+# Every net that is to be routed has guides.
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"
+      || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  if {[llength [$net getGuides]] == 0} {
+    utl::error FLW 995 "eco: net [$net getName], to be routed again, has no guides"
   }
 }
 
