@@ -301,11 +301,16 @@ block.
        Flat timing at a top reads hold inside a block 4 to 6 ps worse than the
        block alone.
      - medium
-     - The ECO repairs hold to 14 ps (release 1.0 gave ``repair_timing`` its
-       margin in seconds where it reads picoseconds, so it repaired to zero),
-       and the threshold-voltage swap keeps a floor of 13 ps. Not closed: the
-       ECO's routing after the repair lowered the worst hold at FF to +1.9 ps
-       (``scan_in[1]``) and +9.6 ps (``req_addr[13]``). Register paths keep
-       +14.7 ps. A repair after the ECO's routing is the next step.
-     - ``signoff`` slack of the release 1.1 run (run record "Hand-off fixes and
-       the release 1.1 run")
+     - Release 1.1: the ECO repairs hold to 14 ps (release 1.0 gave
+       ``repair_timing`` its margin in seconds where it reads picoseconds, so
+       it repaired to zero); its routing then left +1.9 ps (``scan_in[1]``).
+       Release 1.1.1: the ECO and swap stages reference the input budgets at
+       the fast corner as sign-off does (the flow had read every input port
+       2.6 ps better), and a second hold round starts from the ECO's routed
+       database and SPEF and puts a buffer before each endpoint under 14 ps
+       (the repair had read the new buffers' wires longer than they were
+       routed). ``make fast-reference-faults`` (CI) shows the reference stop
+       on two bad constraint sets.
+     - ``signoff`` slack of the release 1.1.1 run: +14.0 ps at FF between registers, +14.1 ps from the nearest port
+       (``req_addr[7]``) (run record
+       "Hold after the ECO's routing, and the release 1.1.1 run")

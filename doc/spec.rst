@@ -569,16 +569,17 @@ Verification
 Known weaknesses
 ----------------
 
-- Hold at the fast corner has +1.9 ps of slack on the path from the
-  ``scan_in[1]`` port to the first flop of its chain, and +9.6 ps from
-  ``req_addr[13]``, both with the input delay of 0 that the top sets. Between
-  registers it has +14.7 ps. Flat timing at a top level can read hold inside a
-  block 4 to 6 ps worse than the block alone. The ECO repairs hold to 14 ps
-  before its routing, and routing the trunk and marker nets again lowered it
-  afterwards, with no repair after the routing (run record "Hand-off fixes and
-  the release 1.1 run"). Setup at the slow corner has +43.8 ps, after 133
-  cells were swapped to SLVT on the routed database.
-
+- Hold at the fast corner has +14.0 ps of slack between registers
+  and +14.1 ps from the nearest input port (``req_addr[7]``, input delay 0)
+  in release 1.1.1. Flat timing at a top level can
+  read hold inside a block 4 to 6 ps worse than the block alone, which the
+  +10 ps that the block keeps on every hold path at FF is for. The ECO gets
+  there in two rounds, the second on the parasitics of the first's routing,
+  with the input budgets referenced at the fast corner as sign-off references
+  them (run record "Hold after the ECO's routing, and the release 1.1.1
+  run"). The ECO's hold figures are the flow's own; sign-off's are the judge.
+  Setup at the slow corner has +43.8 ps, after 133 cells were swapped
+  to SLVT on the routed database.
 - The register port's handshake has one acknowledge level. A clk-domain reset
   that arrives while an access is being acknowledged can make the clk side
   perform the access again and raise the level a second time. If the cfg side
@@ -590,16 +591,21 @@ Known weaknesses
   and double errors are specified.
 - The bench's rate figure moves by about 0.005 between seeds, and by a similar
   amount between functionally identical builds of the same seed.
-- The ECO keeps the routed wires, but only after retries. In the release 1.1
-  run the first try stopped on a kept pin without an access point (DRT-1231)
-  and the second left 9 markers against kept wires, which the router does not
-  move. The third try, which also routed the nets of those markers again,
-  routed clean with the wires of 60,032 nets kept. The stage took 44 minutes.
-- The ECO stage's hash covers its scripts (``flow/eco_extract.tcl``,
-  ``flow/eco.tcl``, ``flow/eco_route.tcl``) but not the Makefile recipe that
-  runs the tries, so a change of ``ECO_ITERATIONS``, ``ECO_ROUNDS`` or the
-  retry rules alone does not run the stage again. Run ``make run-eco`` by
-  hand after such a change.
+- The ECO keeps the routed wires, but only after retries. In the release
+  1.1.1 run round 1's first try stopped on a kept pin without an access point
+  (DRT-1231, ``bank0_pair4.u_way_pair.data_e3[18]/SE``, as in release 1.1) and
+  the second left 9 shorts on M2 between kept nets and new hold-buffer nets,
+  which the router does not move. The third try, which also routed the nets of
+  those markers again, routed clean. Round 2 left one short between a kept
+  scan net and a new endpoint net at the same flop, and its second try routed
+  clean. The stage took 70 minutes.
+- To raise the input budgets' hold to sign-off's reference at the fast corner,
+  the ECO and swap stages reference the inputs' minimum delays again with
+  ``-add_delay``. OpenSTA keeps one reference pin for a port's delays of one
+  clock edge, so the maximum delays move too, and these stages read setup from
+  inputs better at the slow corner than sign-off does (5.8 ps from
+  ``req_addr[13]`` on the release 1.1 database; other ports were not
+  measured). They repair no setup.
 - The timing models are moved to the block's own timing of each port's budget
   (integration notes, section Timing models). The views check compares them
   with figures that the same session measures, and only ``make

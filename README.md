@@ -10,40 +10,43 @@ plan was withdrawn.
 
 ![routed layout](runs/sf_slice_routed.png)
 
-**Status: release 1.1, signed off.** `make signoff SIGNOFF_ARGS=--record` of commit 5d925f1,
-run in a clean clone that started with an empty build folder, gave SIGNOFF PASS
-from `signoff run` (version 1.6d) with 28 checks passed, the `die_area_um2`
-goal of the fixed outline among them (lock, frozen, antenna, rebuilt, levels
-and record not applicable), and every one of the project's own scripts passed.
-Its ECO finished incrementally. `signoff run --release` on the same database,
-compared with that record, also gave SIGNOFF PASS, with 29 checks passed (record 20 of 20) and nothing open, and `make views` passed with the
-new model comparison and pin-order check. The lock, which a clone outside the
-project's own folder cannot see, was compared in a run of its own from the
-checkout (`--only lock`) and passed. The RTL is frozen at WAYS = 10 (RTL as of
-commit 0a6becb). One aim of the release is not met: hold at FF is +1.9 ps on a
-path from the `scan_in[1]` port, under the +10 ps that a top needs (see
-below). The commits after 5d925f1 change documents and run records only.
+**Status: release 1.1.1, signed off.** `make signoff SIGNOFF_ARGS=--record` of
+commit 258d621, run in a clean clone that started with an empty build folder,
+gave SIGNOFF PASS from `signoff run` (version 1.6d) with 28 checks passed, the
+`die_area_um2` goal of the fixed outline among them (lock, frozen, antenna,
+rebuilt, levels and record not applicable), and every one of the project's own
+scripts passed. Its ECO finished incrementally in two hold rounds, and hold at
+FF is +14.0 ps, at least +10 ps on every path, ports included. `signoff run
+--release` on the same database, compared with that record, also gave SIGNOFF PASS, with 29 checks passed (record 20 of 20) and
+nothing open,
+and `make views` passed with the model comparison and pin-order check. The
+lock, which a clone outside the project's own folder cannot see, was compared
+in a run of its own from the checkout (`--only lock`) and passed. The RTL is
+frozen at WAYS = 10 (RTL as of commit 0a6becb). The commits after 258d621
+change documents and run records only.
 
 ## Targets and results
 
 Routed timing is extracted. The macro has a typical timing view only, so every
-figure through it is an estimate. The figures are those of release 1.1 (`make signoff` of 5d925f1, run record "Hand-off fixes and the release 1.1 run").
+figure through it is an estimate. The figures are those of release 1.1.1
+(`make signoff` of 258d621, run record "Hold after the ECO's routing, and the
+release 1.1.1 run").
 
 | Target (requirements) | Limit | Measured | Source |
 |---|---|---|---|
-| Clock | 900 MHz at SS, 0.63 V, 100 C | setup and hold met in both modes at every corner: worst setup +43.8 ps (func, SS), worst hold +1.9 ps (FF) | `signoff` slack |
+| Clock | 900 MHz at SS, 0.63 V, 100 C | setup and hold met in both modes at every corner: worst setup +43.8 ps (func, SS), worst hold +14.0 ps (FF), +14.1 ps from a port | `signoff` slack; the port figure from a scratch timing session on its database and FF parasitics |
 | Lookup latency, uncontended | at most 7 cycles | 6 cycles | bench `test=idle` |
 | Request rate, sustained workload with a drain | at least 0.99 a cycle | 0.996 | bench `test=workload` |
 | Drain with no requests | at most 2,000 cycles | 1,062 | bench `test=drain_idle` |
 | Drain under the sustained workload | at most 20,000 cycles | 8,339 | bench `test=workload` |
-| Cells | about 47,000 (limit 94,000) | 56,681 synthesized, 51,624 without buffers and ties; 60,529 placed, 567 of them spare cells | `signoff` size, structure |
+| Cells | about 47,000 (limit 94,000) | 56,681 synthesized, 51,624 without buffers and ties; 60,550 placed, 567 of them spare cells | `signoff` size, structure |
 | Ways | 10 to 14 | 10 (nearest 47,000 cells) | synthesis at 10, 12 and 14 ways |
 | Outline | rectangle 1.4:1 at 53%; die area at most 27,971 um2 (locked limits) | fixed in the flow (`DIE_AREA`, `CORE_AREA`): die 197.127 x 141.893 um, 27,970.9 um2; core 193.050 x 137.700 um (1.40:1), 53.1% of it filled by the synthesized netlist | `signoff` goals, floorplan check |
 | Pins | edges as given | every interface on its edge, contiguous, in the interface list's order, every bus from bit 0 up; every signal pin on one buffer within 4.0 um | floorplan check, views check |
 | Line and branch coverage | at least 90% | 100% and 99.2% | `signoff` coverage |
 | Mutants caught | 85% of all, 70% of control | 30 of 30, and 20 of 20 control mutants, with one more proved equivalent by `signoff` | `signoff` mutants |
 | Clock insertion and skew, SRAM pins included | 350 ps, 80 ps | 295.3 ps and 69.8 ps, extracted | clock report on the final database |
-| SLVT share | at most 25% | 2.0% (1,211 of 60,458 cells) | clock report on the final database |
+| SLVT share | at most 25% | 2.0% (1,211 of 60,479 cells) | clock report on the final database |
 | Static IR drop | 2% a rail | 1.02% VDD, 0.98% VSS (7.2 mV) | `signoff` ir |
 | Slew and capacitance | Liberty's 320 ps and 23 fF | 0 pins over; worst 290 ps (FF) and 12.5 fF (FF) | `signoff` electrical |
 | DRC, LVS | clean | pass (DRC on a sample of windows, stock-rule markers aside; LVS traces metal to the cells' pins, no device deck in the kit) | `signoff` drc, lvs |
@@ -72,8 +75,11 @@ Closed at this commit:
   outlines, a bus out of order and two spare faults (`make floorplan-faults`,
   in CI).
 - Timing at 900 MHz after routing and the ECO, in both modes at every corner,
-  with the clock tree inside its insertion and skew limits; static IR drop,
-  slew and capacitance inside their limits.
+  with at least +10 ps of hold at FF on every path, ports included, and the
+  clock tree inside its insertion and skew limits; static IR drop, slew and
+  capacitance inside their limits. The ECO's fast-corner reference of the
+  input budgets is seen to stop on two bad constraint sets (`make
+  fast-reference-faults`, in CI).
 - The hand-off views of both modes at both corners (`make views`). The timing
   models are moved to the block's own timing of each port's budget and the
   views check compares every port; it fails on the models as
@@ -85,28 +91,29 @@ Closed at this commit:
 Open or listed:
 
 - Nothing is listed in `signoff/pending`.
-- The ECO keeps the routed wires, but it took three tries in the release run
-  (44 minutes): the first stopped on a kept pin without an access point
-  (DRT-1231) and the second left 9 markers against kept wires. Each later try
-  routes those nets again. A variant that also routes again every kept net
-  with M1 or M2 wiring over a new cell, which caught both shorts of a trial
-  in a replay, is not in the stage. The stage's hash does not cover the
-  Makefile's retry settings.
-- Hold at FF is +1.9 ps on the path from `scan_in[1]` to the first flop of
-  its chain, and +9.6 ps from `req_addr[13]`, both with the specification's
-  input delay of 0, against the +10 ps that a top's flat timing needs. Between
-  registers the least is +14.7 ps (10.7 ps in release 1.0). The ECO repairs
-  hold to 14 ps on the parasitics from before its routing, and routing the
-  clock-trunk and marker nets again afterwards lowered the flow's own worst
-  hold from 14 to 4.5 ps; no repair follows the routing yet. Release 1.0 had
-  +7.3 ps on such a path, so this margin was given up, for the reason above.
-  The top must keep its own hold margin on `scan_in` and `req_addr` (integration
-  notes, section Clocks and resets).
+- The ECO keeps the routed wires, but only after retries. In the release
+  1.1.1 run its first round took three tries (the first stopped on a kept pin
+  without an access point, DRT-1231, and the second left 9 shorts against
+  kept wires) and its second round two (one short between a kept scan net and
+  a new endpoint net at the same flop); the stage took 70 minutes. Each later
+  try routes the named nets again. A variant that also routes again every
+  kept net with M1 or M2 wiring over a new cell is not in the stage.
+- Hold at FF is +14.0 ps, between registers, and +14.1 ps from the nearest
+  port (`req_addr[7]`). The ECO's second round was decided by the flow's own
+  timing with the input budgets referenced as sign-off references them; the
+  top still has to leave its own 4 to 6 ps for flat timing inside the +10 ps
+  that the block keeps. The release 1.1 documents gave its least
+  register-to-register hold as +14.7 ps; it was +13.4 ps (run record "Hold
+  after the ECO's routing, and the release 1.1.1 run").
+- To read hold at sign-off's reference, the ECO and swap stages also move the
+  inputs' maximum delays to that register, so they read input setup better
+  than sign-off does (5.8 ps on `req_addr[13]`). They repair no setup.
 - The bench does not kill one control mutant of the walk's slot logic in bank 1
   (`'!walk_first[c]'` held at 1). `make mutant-equivalence` proves it equal to
-  the RTL at every output and register. The `signoff` mutants check left it a
-  survivor in the release 1.1 run (19 of 20, above the 70% bar), as in the
-  sign-off runs before release 1.0.
+  the RTL at every output and register. The `signoff` mutants check proved it
+  equivalent in the release 1.1 and 1.1.1 runs (20 of 20 control mutants
+  caught, one more proved equivalent); sign-off runs before release 1.0 left
+  it a survivor.
 - The views check compares the models with block figures that the same
   session measures, and only `make model-derate-probe` measures four ports
   independently. The models carry the block's derates, so a top that derates
@@ -118,6 +125,62 @@ Open or listed:
   traces metal only (the kit has no device deck), and the kit has no antenna
   rules. The other known weaknesses are listed in the specification (section
   "Known weaknesses").
+
+## Release 1.1.1
+
+Release 1.1.1 is commit **258d621**. It completes release 1.1's hand-off with
+the hold margin that a top's flat timing needs: at least +10 ps on every hold
+path at FF, ports included. Its figures come from `make signoff
+SIGNOFF_ARGS=--record` of 258d621 in a clean clone whose build folder started
+empty, on eight threads, then `signoff run signoff/sf_slice.toml --release`
+and `make views` on the same database (run record "Hold after the ECO's
+routing, and the release 1.1.1 run"; release record "Release 1.1.1"). The
+documents and run records that describe the release were committed after it.
+The RTL, the targets and the locked limits are those of release 1.0; the pin
+plan, port buffers, spares and models are built as in release 1.1.
+
+What changed, in the ECO and swap stages only:
+
+- Input budgets as sign-off reads them. With both corners loaded, the
+  constraints' helper referenced the input budgets to a register whose clock
+  came 2.6 ps later at FF than sign-off's, so the flow read hold from every
+  input port 2.6 ps better than sign-off. The ECO and swap stages now
+  reference the inputs' minimum delays to sign-off's register at FF as well
+  (`flow/fast_reference.tcl`).
+- A second hold round on the ECO's own routing. Release 1.1 repaired hold on
+  the global router's estimate of the new buffers' wires, which the detailed
+  router drew shorter (+14.8 ps read, +1.9 ps routed). Round 2 starts from
+  round 1's routed database and SPEF, puts a buffer before each endpoint still
+  under 14 ps, on the endpoint's own net, and routes those nets incrementally.
+  Nets that the incremental global route leaves without guides get guides of
+  their gcells. If round 2 cannot route, round 1's database is kept.
+
+| Figure | Release 1.0 (2eb8832) | Release 1.1 (5d925f1) | Release 1.1.1 (258d621) | Cause of the change from 1.1 |
+|---|---|---|---|---|
+| Worst setup, func SS | +30.5 ps | +43.8 ps | +43.8 ps | |
+| Worst hold, FF | +7.3 ps (`scan_in[2]`) | +1.9 ps (`scan_in[1]`) | +14.0 ps (between registers) | second hold round, fast-corner reference |
+| Least hold from a port, FF | +7.3 ps | +1.9 ps | +14.1 ps (`req_addr[7]`) | as above |
+| Least register-to-register hold, FF | +10.7 ps | +13.4 ps (given as +14.7 ps in release 1.1) | +14.0 ps | round 1 repairs every path under 14 ps in the new view |
+| Worst hold, SS | not recorded | +23.3 ps | +38.5 ps | as above |
+| ECO | full route after two failed tries | incremental, third try | incremental: round 1 on its third try, round 2 on its second | second hold round |
+| Cells placed | | 60,529 | 60,550 | 12 endpoint buffers and round 1's repair in the new view |
+| Clock insertion, skew | 293.4 ps, 64.4 ps | 295.3 ps, 69.8 ps | 295.3 ps, 69.8 ps | |
+| SLVT share | 2.3% | 2.0% | 2.0% (133 cells swapped, as in 1.1) | |
+| Static IR drop | 1.07% VDD, 1.02% VSS | 1.02% VDD, 0.98% VSS | 1.02% VDD, 0.98% VSS | |
+| Worst slew, capacitance | 259 ps, 16.4 fF | 290 ps, 12.5 fF | 290 ps, 12.5 fF | |
+| Power on the workload, TT | 81.9 mW | 81.8 mW | 81.8 mW | |
+| Largest model optimism against the block | 46.6 ps | 0.0 ps | 0.0 ps | |
+| Largest signal input, slow model | 20.5 fF | 1.38 fF | 1.38 fF | |
+
+No figure of release 1.1 got worse. The register-to-register hold of
+release 1.1 was misread from sign-off's short hold report; the least, read
+from every path under 20 ps on that release's database, is +13.4 ps. Clock
+insertion, skew and worst slew, worse than in release 1.0 but inside their
+limits, are as in release 1.1, whose section gives the cause.
+
+What stays open is listed above and in the specification's known weaknesses.
+The hand-over items are those of release 1.1.
+
 
 ## Release 1.1
 
@@ -147,7 +210,7 @@ What changed, for the top that integrates the block:
 |---|---|---|---|
 | Worst setup, func SS | +30.5 ps | +43.8 ps | pin plan and port buffers, and fewer near-critical paths to swap |
 | Worst hold, FF | +7.3 ps (`scan_in[2]`) | +1.9 ps (`scan_in[1]`) | ECO routing after its hold repair (see above) |
-| Least register-to-register hold, FF | +10.7 ps | +14.7 ps | |
+| Least register-to-register hold, FF | +10.7 ps | +14.7 ps (misread: +13.4 ps, see release 1.1.1) | |
 | Largest signal input capacitance, slow model | 20.5 fF (`binv_ready`) | 1.38 fF (`binv_ack`) | a buffer beside every pin |
 | Largest model optimism against the block | 46.6 ps | 0.0 ps | models moved to the block's own timing |
 | Buses out of index order | 10 | 0 | pin plan |
@@ -207,14 +270,15 @@ model` also needs the Debian package `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants through `signoff`, the four-state check, the proof of the equivalent mutant, the memory set-up check, synthesis to placement, `signoff --early` and the floorplan check |
+| `make ci` | the test command: bench, coverage and mutants through `signoff`, the four-state check, the proof of the equivalent mutant, the memory set-up check, synthesis to placement, `signoff --early`, the floorplan check and its faults, and the fast-reference faults |
 | `make model` | the two Murphi models (outside CI) |
 | `make xcheck` | four-state Icarus run: no control output unknown after reset |
 | `make place` | synthesis, floorplan and placement, one database per stage |
-| `make signoff` | the whole flow to GDS, the ECO and threshold-voltage swap stages, the full `signoff` run and the project's own scripts |
+| `make signoff` | the whole flow to GDS, the ECO (in up to two hold rounds) and threshold-voltage swap stages, the full `signoff` run and the project's own scripts |
 | `make views` | the hand-off views from the final database: GDS, LEF, Liberty for `func` and `shift` at the slow and fast corners with every port arc set to the block's own timing, netlist, SPEF, and standalone SDC for each mode, then the views check (model against block, input capacitance, pin order) |
 | `make integration-tables TABLE_RUN="..."` | the pin and input-depth tables of the integration notes, from the views |
 | `make floorplan-faults` | the floorplan check on three bad outlines, a bus out of order and two spare faults, each of which must fail (also in `make ci`) |
+| `make fast-reference-faults` | the ECO's fast-corner reference of the input budgets on two bad constraint sets, each of which must stop it (also in `make ci`) |
 | `make views-check CHECKED_VIEWS=...` | the views check alone, on any folder of views |
 | `make spare-image` | the spare groups over the final placement (`runs/sf_slice_spares.png`, also in `make signoff`) |
 | `make model-derate-probe` | what `write_timing_model` sets aside (derates, driving cells, port delays), measured on four ports at both corners |
