@@ -257,5 +257,7 @@ Not run or not closed
 - The variant that routes again every kept net with M1 or M2 wiring over a
   new cell is still not in the stage; both rounds' markers were such shorts.
 - No metal-only change has been made with the spare cells.
-- The extra DRC draws (``--seed``) were not run on this database.
+- DRC: besides the release run's 60 windows, two more draws (``--seed 2``
+  and ``--seed 3``) passed on this database; the rest of the die was not
+  checked.
 

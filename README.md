@@ -121,7 +121,8 @@ Open or listed:
 - The 63 spare flops have their clocks tied low and are on no scan chain. No
   metal-only change has yet been made with the spares.
 - Figures through the macro rest on its typical-only timing view and on 3 mW a
-  macro, so they are estimates. DRC runs on a sample of 60 of 300 windows, LVS
+  macro, so they are estimates. DRC runs on a sample of 60 of 300 windows (two
+  more draws, `--seed 2` and `3`, passed on the release 1.1.1 database), LVS
   traces metal only (the kit has no device deck), and the kit has no antenna
   rules. The other known weaknesses are listed in the specification (section
   "Known weaknesses").
@@ -172,9 +173,11 @@ What changed, in the ECO and swap stages only:
 | Largest model optimism against the block | 46.6 ps | 0.0 ps | 0.0 ps | |
 | Largest signal input, slow model | 20.5 fF | 1.38 fF | 1.38 fF | |
 
-No figure of release 1.1 got worse. The register-to-register hold of
-release 1.1 was misread from sign-off's short hold report; the least, read
-from every path under 20 ps on that release's database, is +13.4 ps. Clock
+No figure of release 1.1 got worse. The hold figures from a port and between
+registers come from a scratch timing session that read each release's
+sign-off database and FF parasitics and listed every hold path under 20 ps
+(run record). The register-to-register hold of release 1.1 had been misread
+from sign-off's short hold report; the least is +13.4 ps. Clock
 insertion, skew and worst slew, worse than in release 1.0 but inside their
 limits, are as in release 1.1, whose section gives the cause.
 
