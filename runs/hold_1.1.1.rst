@@ -27,9 +27,9 @@ extraction of that), each reporting the path from ``scan_in[1]`` to
    registers of this path moved by 0.4 and 0.7 ps only.
 2. The flow read hold from every input port 2.6 ps better than sign-off. The
    constraints reference each input budget to the register whose clock
-   arrives nearest the mean arrival, ranked by the ``signoff`` command's SDC
-   helper. With both corners loaded, and before the SPEF is read, the helper
-   picked ``bank1_pair3.u_way_pair.data_e3[12]`` for both corners; sign-off,
+   arrives nearest the mean arrival, ranked by the SDC procedures that the
+   ``signoff`` command supplies. With both corners loaded, and before the SPEF
+   is read, they picked ``bank1_pair3.u_way_pair.data_e3[12]`` for both corners; sign-off,
    one corner at a time on extracted parasitics, picked
    ``u_binv_table.entry_mask[40][3]`` at FF, whose clock came 2.6 ps earlier
    there. The flow's worst hold after the ECO was +4.5 ps where sign-off
@@ -45,7 +45,7 @@ Changes
 - ``flow/fast_reference.tcl``: in the ECO, its routing report and the swap
   stage, after the SPEF is read, each input's minimum delay is referenced
   again (``-add_delay``) to the register that sign-off picks at the fast
-  corner, ranked as the helper ranks them. On the release 1.1 database the
+  corner, ranked as those procedures rank them. On the release 1.1 database the
   flow then read +9.58 ps and +1.89 ps on the two paths above, as sign-off
   did. OpenSTA keeps one reference pin for a port's delays of one clock edge,
   so the maximum delays move too: setup from ``req_addr[13]`` read 5.8 ps

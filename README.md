@@ -143,7 +143,7 @@ plan, port buffers, spares and models are built as in release 1.1.
 What changed, in the ECO and swap stages only:
 
 - Input budgets as sign-off reads them. With both corners loaded, the
-  constraints' helper referenced the input budgets to a register whose clock
+  constraints' SDC procedures (from the `signoff` command) referenced the input budgets to a register whose clock
   came 2.6 ps later at FF than sign-off's, so the flow read hold from every
   input port 2.6 ps better than sign-off. The ECO and swap stages now
   reference the inputs' minimum delays to sign-off's register at FF as well
