@@ -152,7 +152,7 @@ Word  Name               Access  Contents
 1     STATUS             RO      walk state, rejected writes, failed drains, stray acks
 2     ECC_CORRECTED      RO, W0  saturating count of corrected words; any write clears
 3     ECC_UNCORRECTABLE  RO, W0  saturating count of uncorrectable words; any write clears
-4     ECC_LAST           RO      the last error seen
+4     ECC_LAST           RO, W0  last error seen; any write clears valid and overwritten
 5     ECC_INJECT         RW      error injection into the next array write of one bank
 6-15  none               RO      read 0, writes ignored
 ====  =================  ======  ========================================================
@@ -176,17 +176,40 @@ Bits that the tables do not name read 0 and ignore writes. WAY_ENABLE bits at
 nothing. ECC_CORRECTED and ECC_UNCORRECTABLE are 32 bits wide and stop at
 0xFFFFFFFF. A clearing write in the same cycle as an increment wins, and an
 error decoded in the two or three cycles before the clear may still be counted
-after it. After a clk-domain reset WAY_ENABLE reads all ones, ECC_LAST and
-ECC_INJECT read 0, and STATUS shows the initialization walk of pair 7 (kind 1,
-busy while it runs, rows 256 once it has ended).
+after it. After a clk-domain reset WAY_ENABLE reads all ones, ECC_LAST reads 0
+with valid and overwritten clear, ECC_INJECT reads 0, and STATUS shows the
+initialization walk of pair 7 (kind 1, busy while it runs, rows 256 once it has
+ended).
 
 STATUS.rows counts the rows whose walk step has issued in the slower bank.
 STATUS.failed[p] is set when the drain of pair p ends with an uncorrectable word
 left, and cleared when the pair is enabled again.
 
-ECC_LAST: bit 0 valid, bit 1 kind (1 uncorrectable), bit 2 bank, bits 10:3 row,
-bits 13:11 pair. When several words fail in one cycle the uncorrectable one wins,
-then the lower bank, then the lower pair.
+ECC_LAST:
+
+=======  ================  ==================================================================
+Bits     Field             Meaning
+=======  ================  ==================================================================
+0        valid             an error was recorded since the last clear or clk-domain reset
+1        kind              1 uncorrectable, 0 corrected
+2        bank              bank of the failed word
+10:3     row               row of the failed word
+13:11    pair              way pair of the failed word
+14       overwritten       an error was recorded while valid was set, replacing a record
+=======  ================  ==================================================================
+
+Each error sets valid and replaces kind, bank, row and pair. When several words
+fail in one cycle the uncorrectable one wins, then the lower bank, then the
+lower pair. An error reaches ECC_LAST at E5 of the read that found it, which for
+a request is five cycles after acceptance and one cycle before the home node
+samples the response.
+
+A write to ECC_LAST clears valid and overwritten whatever its data, and kind,
+bank, row and pair keep their values. Software acknowledges a record this way
+and can tell at its next poll whether records were replaced in between. Unlike
+the counters' clear, this one does not win over an error in its own access
+cycle. Such an error is recorded as a new record, so ECC_LAST then reads valid 1
+and overwritten 0.
 
 ECC_INJECT: bits 5:0 first bit position in the 64-bit stored word, bits 13:8
 second position, bit 16 two bits (flip the second position too), bit 20 bank,

@@ -79,6 +79,12 @@ any other value             uncorrectable
 A corrected word is written back, with a fresh check, when the operation that
 read it makes no other write to that macro.
 
+The correction flags of each read also go to the register block. It counts the
+failed words and records the read's error in ECC_LAST at E5, two cycles after
+the correction at E3. How a clearing write meets an error in its own cycle is
+given in the interface note (Snoop-filter slice interface, section Register
+port).
+
 Way-pair states
 ---------------
 
