@@ -12,7 +12,8 @@ cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 } > "$out/cells.v"
 grep -q 'module ICGx1_ASAP7_75t_L' "$out/cells.v" || { echo "XCHECK FAIL: no clock gate model found in the kit"; exit 1; }
 
-files=$(python3 -c "import json; print(' '.join(json.load(open('$root/design.json'))['files']))")
+design=${SF_DESIGN:-design.json}
+files=$(python3 -c "import json; print(' '.join(json.load(open('$root/$design'))['files']))")
 cd "$root"
 iverilog -g2012 -o "$out/xcheck.vvp" -s xcheck_tb $files sim/fakeram_256x64.v "$out/cells.v" checks/xcheck_tb.sv > "$out/build.log" 2>&1 || {
   cat "$out/build.log"; echo "XCHECK FAIL: the four-state model does not build"; exit 1; }

@@ -652,7 +652,7 @@ set spare_kinds {
 }
 set spare_group_reach 5.0 ;# um, grid point to each cell of its group
 set spare_area_reach 16.0 ;# um, any free point of the core to a group
-set spare_used {}
+set spare_used [expr {[info exists ::env(SF_SPARE_USED)] ? $::env(SF_SPARE_USED) : {}}]
 
 set spare_points [dict create]
 for {set row 0} {$row < $spare_rows} {incr row} {
