@@ -40,7 +40,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: all platform check-memories synth floorplan place early check-floorplan floorplan-faults fast-reference-faults ci model xcheck mutant-equivalence \
         run-synth run-floorplan run-place synth-ways place-report image cts route final gds views signoff \
         run-cts run-route run-eco eco-round eco run-vt vt run-final clock-report scan-shift routed-image spare-image integration-tables model-derate-probe \
-        views-check eco-src eco-synth run-eco-synth base patch run-patch signoff-frozen check-floorplan-patch scan-shift-patch xcheck-eco patch-image \
+        views-check eco-src eco-synth run-eco-synth base patch run-patch signoff-frozen check-floorplan-patch scan-shift-patch xcheck-eco patch-image frozen-layers \
         clean FORCE
 
 all: place
@@ -475,6 +475,7 @@ signoff: patch eco-synth
 	$(MAKE) --no-print-directory xcheck-eco || status=1; \
 	$(MAKE) --no-print-directory mutant-equivalence || status=1; \
 	$(MAKE) --no-print-directory patch-image || status=1; \
+	$(MAKE) --no-print-directory frozen-layers || status=1; \
 	exit $$status
 
 check-floorplan-patch:
@@ -614,7 +615,7 @@ $(ECO_STAMPS)/synth.hash: $(STAMPS)/platform.hash eco-src FORCE
 	  flow/config.mk@DESIGN flow/config.mk@SYNTHESIS -- '$(SYNTH_DONT_USE)'
 
 $(ECO_STAMPS)/synth.done: $(ECO_STAMPS)/synth.hash $(STAMPS)/platform.done FORCE
-	@cmp -s $< $@ || { $(MAKE) --no-print-directory run-eco-synth && cp $< $@; }
+	$(if $(DRY_RUN),@echo "eco-synth: not run under make -n",@cmp -s $< $@ || { $(MAKE) --no-print-directory run-eco-synth && cp $< $@; })
 
 run-eco-synth:
 	$(ECO_ORFS) clean_synth
@@ -640,8 +641,12 @@ $(BASE_DIR)/commit: FORCE
 	  git archive $(BASE_COMMIT) | tar -x -C $(BASE_DIR) && echo $(BASE_COMMIT) > $@; \
 	fi
 
+# One make at a time in the base's tree, and none under make -n: a dry run
+# still runs the sub-makes of a stamp rule and then writes the stamp.
+DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
+
 base: $(BASE_DIR)/commit
-	$(MAKE) --no-print-directory -C $(BASE_DIR) final
+	$(if $(DRY_RUN),@echo "base: not built under make -n",flock $(BASE_DIR)/.lock $(MAKE) --no-print-directory -C $(BASE_DIR) final)
 	@sha256sum $(BASE_RESULTS)/6_final.def | sed 's| .*/| |' | tee $(BASE_DIR)/final_def.sha256
 
 
@@ -663,7 +668,7 @@ $(PATCH_STAMPS)/patch.hash: base FORCE
 	  'Makefile@SPARE CELL PATCH' flow/config.mk@FINISH $(FINAL_HOOKS)
 
 $(PATCH_STAMPS)/patch.done: $(PATCH_STAMPS)/patch.hash $(STAMPS)/platform.done FORCE
-	@cmp -s $< $@ || { $(MAKE) --no-print-directory run-patch && cp $< $@; }
+	$(if $(DRY_RUN),@echo "patch: not run under make -n",@cmp -s $< $@ || { $(MAKE) --no-print-directory run-patch && cp $< $@; })
 
 run-patch:
 	rm -rf $(PATCH_RESULTS) $(PATCH_REPORTS) $(PATCH_LOGS)
@@ -681,6 +686,22 @@ run-patch:
 	@test -s $(PATCH_RESULTS)/6_final.gds
 
 patch: $(PATCH_STAMPS)/patch.done
+
+
+# MASKS
+# The frozen check on every metal and via layer, in a run of its own: a layer
+# whose wires differ from the base's is a mask that the patch changes.
+FROZEN_LAYERS_ALL := M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7 V7 M8 V8 M9
+comma := ,
+frozen-layers: patch
+	@mkdir -p build/frozen_layers
+	sed -e 's/^name = .*/name = "sf_slice_eco_layers"/' \
+	  -e 's/^layers = .*/layers = [$(subst $(eval) ,$(comma) ,$(patsubst %,"%",$(FROZEN_LAYERS_ALL)))]/' \
+	  signoff/sf_slice_eco.toml > build/frozen_layers/sf_slice_eco_layers.toml
+	-$(SIGNOFF) run build/frozen_layers/sf_slice_eco_layers.toml --only frozen -j $(NUM_CORES) \
+	  --out build/signoff/frozen_layers
+	$(PYTHON_EXE) scripts/frozen_layers.py build/signoff/frozen_layers/report.json $(FROZEN_LAYERS_ALL) \
+	  | tee $(PATCH_REPORTS)/frozen_layers.txt
 
 
 clean:

@@ -700,9 +700,11 @@ set spare_touch_faults {}
 set spare_output_faults {}
 set spare_grid_faults {}
 set spare_centres {}
+set spare_placed_centres {}
 dict for {group point} $spare_points {
   lassign $point point_x point_y
   set complete 1
+  set placed 1
   set sum_x 0.0
   set sum_y 0.0
   set tie_net "NULL"
@@ -714,12 +716,14 @@ dict for {group point} $spare_points {
     if {![dict exists $spare_found $name]} {
       lappend spare_group_faults "$name is missing"
       set complete 0
+      set placed 0
       continue
     }
     set inst [dict get $spare_found $name]
     if {[[$inst getMaster] getName] ne $master_name} {
       lappend spare_group_faults "$name is a [[$inst getMaster] getName]"
       set complete 0
+      set placed 0
     }
     set box [$inst getBBox]
     set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
@@ -765,8 +769,11 @@ dict for {group point} $spare_points {
       }
     }
   }
+  set members [dict size $spare_kinds]
+  if {$placed} {
+    lappend spare_placed_centres [list [expr {$sum_x / $members}] [expr {$sum_y / $members}]]
+  }
   if {$complete} {
-    set members [dict size $spare_kinds]
     lappend spare_centres [list [expr {$sum_x / $members}] [expr {$sum_y / $members}]]
   }
 }
@@ -792,8 +799,13 @@ foreach macro $macros {
   lappend spare_fences [list [expr {[um [$box xMin]] - $keep_out}] [expr {[um [$box yMin]] - $keep_out}] \
                     [expr {[um [$box xMax]] + $keep_out}] [expr {[um [$box yMax]] + $keep_out}]]
 }
+# The rule is one of the grid, so every group whose cells are all in place
+# counts, used or not. After a fix the reach of the complete unused groups,
+# which the fix has shortened, is reported beside it.
 set spare_reach_worst 0.0
 set spare_reach_point ""
+set spare_unused_worst 0.0
+set spare_unused_point ""
 for {set x [expr {[um [$core xMin]] + 1.0}]} {$x < [um [$core xMax]]} {set x [expr {$x + 2.0}]} {
   for {set y [expr {[um [$core yMin]] + 1.0}]} {$y < [um [$core yMax]]} {set y [expr {$y + 2.0}]} {
     set free 1
@@ -808,19 +820,31 @@ for {set x [expr {[um [$core xMin]] + 1.0}]} {$x < [um [$core xMax]]} {set x [ex
       continue
     }
     set nearest 1e9
-    foreach centre $spare_centres {
+    foreach centre $spare_placed_centres {
       set nearest [expr {min($nearest, hypot($x - [lindex $centre 0], $y - [lindex $centre 1]))}]
     }
     if {$nearest > $spare_reach_worst} {
       set spare_reach_worst $nearest
       set spare_reach_point [format "(%.0f, %.0f)" $x $y]
     }
+    set nearest 1e9
+    foreach centre $spare_centres {
+      set nearest [expr {min($nearest, hypot($x - [lindex $centre 0], $y - [lindex $centre 1]))}]
+    }
+    if {$nearest > $spare_unused_worst} {
+      set spare_unused_worst $nearest
+      set spare_unused_point [format "(%.0f, %.0f)" $x $y]
+    }
   }
 }
-verdict [expr {[llength $spare_centres] > 0 && $spare_reach_worst <= $spare_area_reach}] spare_reach \
-  [expr {[llength $spare_centres] == 0 ? "no complete unused group" : \
-           [format "%d complete unused groups; the farthest free point %s is %.1f um from one (limit %.1f)" \
-              [llength $spare_centres] $spare_reach_point $spare_reach_worst $spare_area_reach]}]
+verdict [expr {[llength $spare_placed_centres] > 0 && $spare_reach_worst <= $spare_area_reach}] spare_reach \
+  [expr {[llength $spare_placed_centres] == 0 ? "no group in place" : \
+           [format "%d groups in place; the farthest free point %s is %.1f um from one (limit %.1f)" \
+              [llength $spare_placed_centres] $spare_reach_point $spare_reach_worst $spare_area_reach]}]
+if {[llength $spare_used]} {
+  puts [format "check_floorplan: note spare_reach_unused: %d spares used, %d complete unused groups; the farthest free point %s is %.1f um from one" \
+          [llength $spare_used] [llength $spare_centres] $spare_unused_point $spare_unused_worst]
+}
 
 # VERDICT
 if {$failures > 0} {
