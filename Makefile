@@ -695,7 +695,7 @@ FROZEN_LAYERS_ALL := M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7 V7 M8 V8 M9
 comma := ,
 frozen-layers: patch
 	@mkdir -p build/frozen_layers
-	sed -e 's/^name = .*/name = "sf_slice_eco_layers"/' \
+	sed -e '0,/^name = /s/^name = .*/name = "sf_slice_eco_layers"/' \
 	  -e 's/^layers = .*/layers = [$(subst $(eval) ,$(comma) ,$(patsubst %,"%",$(FROZEN_LAYERS_ALL)))]/' \
 	  signoff/sf_slice_eco.toml > build/frozen_layers/sf_slice_eco_layers.toml
 	-$(SIGNOFF) run build/frozen_layers/sf_slice_eco_layers.toml --only frozen -j $(NUM_CORES) \
