@@ -668,7 +668,7 @@ $(PATCH_STAMPS)/patch.hash: base FORCE
 	  'Makefile@SPARE CELL PATCH' flow/config.mk@FINISH $(FINAL_HOOKS)
 
 $(PATCH_STAMPS)/patch.done: $(PATCH_STAMPS)/patch.hash $(STAMPS)/platform.done FORCE
-	$(if $(DRY_RUN),@echo "patch: not run under make -n",@cmp -s $< $@ || { $(MAKE) --no-print-directory run-patch && cp $< $@; })
+	$(if $(DRY_RUN),@echo "patch: not run under make -n",@cmp -s $< $@ && test -s $(PATCH_RESULTS)/6_final.gds || { rm -f $@; $(MAKE) --no-print-directory run-patch && cp $< $@; })
 
 run-patch:
 	rm -rf $(PATCH_RESULTS) $(PATCH_REPORTS) $(PATCH_LOGS)

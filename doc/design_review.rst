@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before any design work, by
 working concrete cases through it. A second reading of the plan later added five
 cases, the models and the bench found two more, and a reading of the routed
 block's flow and notes found three. Reading the release 1.0 hand-off as a top
-would take it found five more and a hold margin. Each row gives the failing case, its
+would take it found five more and a hold margin, and a reading of the register
+map against error-handling software found one more after release 1.1.1. Each row gives the failing case, its
 severity, the fix now in the specification or the reason for none, and the
 bench run or flow run that covers it. Bench runs are named by their plusargs.
 
@@ -314,3 +315,37 @@ block.
      - ``signoff`` slack of the release 1.1.1 run: +14.0 ps at FF between registers, +14.1 ps from the nearest port
        (``req_addr[7]``) (run record
        "Hold after the ECO's routing, and the release 1.1.1 run")
+
+Register map review (release 1.2)
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 26
+     - ECC_LAST was read-only and kept ``valid`` until a clk-domain reset.
+       Software that read it, handled the error and cleared the two counters
+       found the same record at its next poll, could not tell it from a new
+       error at the same row, and could not know that records had been
+       overwritten between two polls. The bench asserted the old rule (a
+       write to ECC_LAST changed nothing).
+     - medium
+     - ECC_LAST is RO, W0: any write clears ``valid`` and the new bit 14,
+       ``overwritten``, which is set when an error is recorded while
+       ``valid`` is set. An error in the clearing write's own cycle is
+       recorded as a fresh record. The RTL change is a patch in ``eco/``
+       (the RTL freeze was lifted for it alone), made in the block as a
+       metal-only ECO from spare cells on release 1.1.1's base layers
+       (interface note, section Register port; specification, section RTL
+       freeze).
+     - ``test=registers`` (clearing write), ``test=ecc`` (clear and
+       overwrite, a clear with nothing recorded, the same-cycle sweep),
+       ``test=reset_clk`` (reset clears both), on the patched RTL and on the
+       patched block's netlist; ``equiv`` and ``rtl`` of the release 1.2
+       run (run record "Release 1.2: the ECC_LAST patch from spare cells")

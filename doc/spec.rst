@@ -47,6 +47,13 @@ macros. At 53% utilization and 1.4:1 it gives a core of 193.050 x 137.700 um
 (26,583 um2) and a die of 197.127 x 141.893 um (27,971 um2). A later RTL change
 needs a reason from a report, a review or a failing test.
 
+The freeze was lifted once, for release 1.2, to make ECC_LAST clearable with
+an overwritten bit (design review, finding 26). The frozen RTL and bench stay
+as they are, so that make still builds release 1.1.1. The change is a pair
+of patches in ``eco/``, which ``make eco-src`` applies to a copy of the
+sources, and the block is changed in the metal layers alone from spare cells
+on the base layers of release 1.1.1 (section Spare cells).
+
 - Line address bits 1:0 select the slice, bit 2 the bank, bits 10:3 the row and
   bits 33:11 are the tag.
 - An entry is tag[22:0], presence[26:23] and unique[27], 28 bits. It is live when
@@ -441,8 +448,13 @@ cells of each master, every group complete, every input of an unused spare on
 its own group's tie net, no unused spare output on a net, dont_touch on every
 unused spare but the flops, each spare within 5 um of its grid point, and
 every point of the core outside the macros' keep-outs within 16 um of a
-complete group. Spares that a fix has taken are listed in the check and are
-exempt from the tie, output and dont_touch rules. The spare flops belong to no
+group. Spares that a fix has taken are listed in the check and are exempt
+from the tie, output and dont_touch rules. After a fix the check also reports
+how far the farthest free point lies from a complete unused group.
+
+Release 1.2 takes eight spares of groups ``c0_r4`` and ``c1_r4`` for
+ECC_LAST's clear and overwritten bit. The integration notes (section Spare
+cells) list the cells used and left and the masks that the patch changes. The spare flops belong to no
 scan chain, and the check's chain item leaves them out by name.
 
 Clocking
@@ -575,6 +587,16 @@ Verification
 Known weaknesses
 ----------------
 
+- The release 1.2 patch changes M5 and M6 as well as M1 to M4 and their vias.
+  The router rewrites every net with a non-default rule, and the only setting
+  that routed clean lifts the clock trunks' rules for the routing, so their
+  wires are written at the default width (run record "Release 1.2 candidate:
+  the ECC_LAST patch from spare cells").
+- ECC_LAST's overwritten flop is a spare flop on no scan chain, so scan cannot
+  load or observe it.
+- In the patched RTL, ``last_overwritten`` is only ever set while
+  ``last_valid`` is, so the term ``last_overwritten`` in its next state is
+  redundant and a mutant that drops it cannot be caught by any test.
 - Hold at the fast corner has +14.0 ps of slack between registers
   and +14.1 ps from the nearest input port (``req_addr[7]``, input delay 0)
   in release 1.1.1. Flat timing at a top level can

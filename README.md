@@ -22,8 +22,17 @@ nothing open,
 and `make views` passed with the model comparison and pin-order check. The
 lock, which a clone outside the project's own folder cannot see, was compared
 in a run of its own from the checkout (`--only lock`) and passed. The RTL is
-frozen at WAYS = 10 (RTL as of commit 0a6becb). The commits after 258d621
-change documents and run records only.
+frozen at WAYS = 10 (RTL as of commit 0a6becb). Release 1.1.1 stays buildable
+from its own commit, and from this tree with `make base` or `make
+signoff-frozen`.
+
+**Release 1.2 is a candidate, not yet released.** It changes ECC_LAST (a
+write clears it, and bit 14 tells that a record was overwritten) by a
+metal-only ECO from spare cells on release 1.1.1's base layers. A development
+run of `make signoff` on this tree gave SIGNOFF PASS for the patched block
+(30 checks passed, frozen and equiv among them), but its release run, from a
+clean clone with an empty build folder, and its views have not been made
+(section "Release 1.2 (candidate)").
 
 ## Targets and results
 
@@ -118,14 +127,74 @@ Open or listed:
   session measures, and only `make model-derate-probe` measures four ports
   independently. The models carry the block's derates, so a top that derates
   the block's instance counts them twice (pessimistic).
-- The 63 spare flops have their clocks tied low and are on no scan chain. No
-  metal-only change has yet been made with the spares.
+- The 63 spare flops are on no scan chain. In release 1.1.1 their clocks are
+  tied low; the release 1.2 candidate clocks one of them, which holds
+  ECC_LAST's overwritten bit, so the test program cannot reach that bit.
+- Release 1.2 is not released: see its section for what is open. Its patch
+  changes M5 and M6 as well as the lower masks.
 - Figures through the macro rest on its typical-only timing view and on 3 mW a
   macro, so they are estimates. DRC runs on a sample of 60 of 300 windows (two
   more draws, `--seed 2` and `3`, passed on the release 1.1.1 database), LVS
   traces metal only (the kit has no device deck), and the kit has no antenna
   rules. The other known weaknesses are listed in the specification (section
   "Known weaknesses").
+
+## Release 1.2 (candidate)
+
+Release 1.2 makes ECC_LAST clearable: it becomes RO, W0, any write clears
+`valid` and the new bit 14, `overwritten`, which is set when an error is
+recorded while `valid` is set, and an error in the clearing write's own cycle
+is recorded as a fresh record (interface note, section Register port; design
+review, finding 26). The RTL freeze was lifted for this change alone. The
+frozen RTL and bench stay as they are; the change is two patches in `eco/`,
+applied to a copy by `make eco-src`.
+
+The block is changed in the metal layers alone, on the base layers of
+release 1.1.1. `make base` builds 258d621 from its own tree and make in
+`build/base`; `make patch` applies `eco/ecc_last.tcl`, a script of named
+connections, to its final database and routes the changed nets; `make
+signoff` then signs the patched block off with `signoff/sf_slice_eco.toml`,
+which holds the same locked limits, a `[frozen]` table (base layers, ports,
+pins, pin order, outline, M8, M9, V7, V8) and the patched RTL's synthesis as
+`files.synth`.
+
+![the patch](runs/sf_slice_patch.png)
+
+The figures below come from a development run of `make signoff
+SIGNOFF_ARGS=--record` in this session's build folder, not from a clean
+clone (run record "Release 1.2 candidate: the ECC_LAST patch from spare
+cells"). They are not release figures.
+
+| Figure | Release 1.1.1 (258d621) | 1.2 candidate (development run) | Cause |
+|---|---|---|---|
+| Verdict | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 30 checks (frozen and equiv added) | |
+| Worst setup, func SS | +43.8 ps | +43.8 ps | |
+| Worst hold, FF | +14.0 ps | +14.0 ps | |
+| Clock insertion, skew | 295.3 ps, 69.8 ps | 295.6 ps, 69.8 ps | one more sink on a leaf net |
+| SLVT share | 2.0% | 2.0% | |
+| Static IR drop | 1.02% VDD, 0.98% VSS | 1.02% VDD | |
+| Worst slew, capacitance | 290 ps, 12.5 fF | 290 ps, 12.5 fF | |
+| Power on the workload, TT | 81.8 mW | 81.8 mW | |
+| Coverage, mutants | 100%, 99.2%; 30 of 30, 20 of 20 | 100%, 99.2%; 30 of 30, 20 of 20 | |
+| Cells added, removed, resized, moved | | 0, 0, 0, 0 | |
+| Nets routed again | | 32 (18 changed, 14 clock trunks rewritten) | |
+
+Spares used: `c0_r4` (INV, NOR2, AO22) and `c1_r4` (NOR2, NAND2, AOI21,
+AO22, SDFH). The new flop is clocked from the nearest leaf net and is on no
+scan chain.
+
+Masks changed: M1 to M4 with V1 to V3, and M5 and M6. V4 and V5 to M9 are
+unchanged. The target was every layer from V4 and M5 up. The router rewrites
+every net with a non-default rule; kept with their rules, the clock trunks'
+via stacks at pins lost their taper and left 7 spacing markers against the
+rails, and with the rules lifted for the routing, the only setting that
+routed clean, the trunks' wires were written at the default width, which
+changes M5 and M6.
+
+Open for release 1.2: the release run from a clean clone, `signoff run
+--release` and `make views` on its database, the integration notes' tables
+written again, and the comparison of two base builds' final DEFs (this
+session's base gave SHA-256 `271f40b6...24118` for `6_final.def`).
 
 ## Release 1.1.1
 
@@ -273,11 +342,15 @@ model` also needs the Debian package `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants through `signoff`, the four-state check, the proof of the equivalent mutant, the memory set-up check, synthesis to placement, `signoff --early`, the floorplan check and its faults, and the fast-reference faults |
+| `make ci` | the test command: bench, coverage and mutants through `signoff`, the four-state check, the proof of the equivalent mutant, the memory set-up check, synthesis to placement, `signoff --early`, the floorplan check and its faults, and the fast-reference faults; then the patched RTL's bench, coverage and mutants and its four-state check |
 | `make model` | the two Murphi models (outside CI) |
 | `make xcheck` | four-state Icarus run: no control output unknown after reset |
 | `make place` | synthesis, floorplan and placement, one database per stage |
-| `make signoff` | the whole flow to GDS, the ECO (in up to two hold rounds) and threshold-voltage swap stages, the full `signoff` run and the project's own scripts |
+| `make signoff` | release 1.2: the base (`make base`), the spare-cell patch (`make patch`), the patched RTL's synthesis (`make eco-synth`), the `signoff` run of the patched block and the project's own scripts on it, with the frozen check on every layer (`make frozen-layers`) and the patch picture |
+| `make signoff-frozen` | release 1.1.1 as its own tree signed it off: the whole flow to GDS, the ECO and threshold-voltage swap stages, the full `signoff` run and the project's own scripts |
+| `make base` | release 1.1.1 built from commit 258d621's own tree and make in `build/base`, and the checksum of its final DEF |
+| `make patch` | the spare-cell patch of `eco/ecc_last.tcl` on the base's final database, then the final report and GDS |
+| `make eco-src`, `make eco-synth` | the frozen RTL and bench with the patches of `eco/` applied in a copy, and that RTL's synthesis |
 | `make views` | the hand-off views from the final database: GDS, LEF, Liberty for `func` and `shift` at the slow and fast corners with every port arc set to the block's own timing, netlist, SPEF, and standalone SDC for each mode, then the views check (model against block, input capacitance, pin order) |
 | `make integration-tables TABLE_RUN="..."` | the pin and input-depth tables of the integration notes, from the views |
 | `make floorplan-faults` | the floorplan check on three bad outlines, a bus out of order and two spare faults, each of which must fail (also in `make ci`) |
@@ -296,6 +369,7 @@ redone when the content of its inputs changes.
 |---|---|
 | `rtl/` | the SystemVerilog RTL, one module per file |
 | `sim/` | the project's behavioural model of `fakeram_256x64` |
+| `eco/` | release 1.2's RTL and bench patches and its spare-cell connections (`ecc_last.tcl`) |
 | `tb/` | the self-checking bench and its reference model |
 | `model/` | Murphi models of the message protocol and the bank pipeline |
 | `constraints/` | SDC for the `func` and `shift` modes, and the flow's own |
