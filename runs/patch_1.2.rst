@@ -94,7 +94,10 @@ passed (antenna, rebuilt, levels and record not applicable), among them
 frozen (9 of 9: base layers, ports, pins, pin order, outline, M8, M9, V7,
 V8), equiv (7,695 of 7,695 registers' next states proved equal to the
 patched RTL's synthesis), rtl (0 differences in 64 random runs), gatesim on
-the synthesized and patched netlists (22 of 22) and faults (4 of 4). The
+the synthesized and patched netlists (22 of 22) and faults (4 of 4). After that run the configuration's ``[frozen]`` layers were widened to every
+layer that the patch keeps (V4, V5, V6, M7, V7, M8, V8, M9), and ``signoff
+run signoff/sf_slice_eco.toml --only frozen`` on the rebuilt database passed
+13 of 13 items. The
 project's scripts passed: clock report, floorplan check, scan shift through
 all 8 chains, four-state check on the patched RTL, mutant proof.
 
@@ -130,4 +133,7 @@ Not done in this session
 - The comparison of two base builds' final DEFs.
 - This run's sign-off database was overwritten by a repeat of try 3 and built
   again with try 4's stage, from the same base; the figures above are those
-  of the sign-off run before that.
+  of the sign-off run before that. The rebuilt database routed clean again
+  (810 s), and the frozen check on every layer gave the same counts of
+  changes on each layer (M1 18, V1 18, M2 24, V2 15, M3 30, V3 15, M4 27, M5
+  11, M6 2). The patch picture is of the rebuilt database.

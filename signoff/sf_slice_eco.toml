@@ -13,7 +13,7 @@ gds = "build/patch/flow/results/asap7/sf_slice/eco/6_final.gds"
 [frozen]
 start = "build/base/build/flow/results/asap7/sf_slice/base/6_final.odb"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-layers = ["M8", "M9", "V7", "V8"]
+layers = ["V4", "V5", "V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "release 1.2 changes ECC_LAST by rewiring spare cells in the lower metal layers"
 
 [[macro]]

@@ -155,8 +155,8 @@ release 1.1.1. `make base` builds 258d621 from its own tree and make in
 connections, to its final database and routes the changed nets; `make
 signoff` then signs the patched block off with `signoff/sf_slice_eco.toml`,
 which holds the same locked limits, a `[frozen]` table (base layers, ports,
-pins, pin order, outline, M8, M9, V7, V8) and the patched RTL's synthesis as
-`files.synth`.
+pins, pin order, outline, and the layers V4, V5, V6, M7, V7, M8, V8 and M9)
+and the patched RTL's synthesis as `files.synth`.
 
 ![the patch](runs/sf_slice_patch.png)
 
