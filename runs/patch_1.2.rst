@@ -123,13 +123,28 @@ the farthest free point of the core lies 18.8 um from a complete unused
 group (at (17, 71) um); the grid itself still reaches every point within
 14.6 um.
 
+``signoff run signoff/sf_slice_eco.toml --release`` on the rebuilt database,
+with its own ``--out``, gave SIGNOFF PASS with 31 checks passed (record 20 of
+20 against the development run's rows; antenna, rebuilt and levels not
+applicable).
+
+Views
+-----
+
+``make views`` on the rebuilt patched database passed: every view present,
+no model more optimistic than the block's own timing by more than 1.0 ps
+(largest excess -0.0 ps), no signal input over 4.0 fF (largest 1.38 fF,
+``binv_ack``), clock inputs ``clk`` 9.20 fF and ``cfg_clk`` 3.38 fF, 198
+signal pins in the interface list's order. The integration notes' generated
+tables were not written again from this development build.
+
 Not done in this session
 ------------------------
 
 - The release run: ``make signoff`` from a clean clone with an empty build
   folder on eight threads, then ``signoff run --release`` and ``make views``
-  on its database, with the views and the integration notes' generated tables
-  written again from it.
+  on its database (both were run on this development build only), with the integration notes' generated tables written again
+  from it.
 - The comparison of two base builds' final DEFs.
 - This run's sign-off database was overwritten by a repeat of try 3 and built
   again with try 4's stage, from the same base; the figures above are those

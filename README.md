@@ -191,6 +191,10 @@ rails, and with the rules lifted for the routing, the only setting that
 routed clean, the trunks' wires were written at the default width, which
 changes M5 and M6.
 
+On the same development build, `signoff run --release` gave SIGNOFF PASS
+(31 checks, record 20 of 20) and `make views` passed (model optimism at most
+0.0 ps, largest signal input 1.38 fF, pins in order).
+
 Open for release 1.2: the release run from a clean clone, `signoff run
 --release` and `make views` on its database, the integration notes' tables
 written again, and the comparison of two base builds' final DEFs (this
