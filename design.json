@@ -41,6 +41,7 @@
       "+test=hazards",
       "+test=backpressure",
       "+test=reset_clk",
+      "+test=reset_port",
       "+test=reset_cfg",
       "+test=random +seed=1",
       "+test=random +seed=2"

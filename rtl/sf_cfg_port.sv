@@ -3,6 +3,7 @@ module sf_cfg_port (
   input  logic        cfg_clk,
   input  logic        cfg_rst_n,
   input  logic        cfg_rst_sync_n,
+  input  logic        rst_n,
   input  logic        cfg_req,
   input  logic        cfg_write,
   input  logic [3:0]  cfg_addr,
@@ -17,10 +18,32 @@ module sf_cfg_port (
   input  logic [31:0] hold_rdata
 );
 
+  logic clk_reset_sync_n;
+  logic clk_ready;
   logic ack_seen;
   logic ack_raised;
+  logic answered;
+  logic shown;
   logic start;
   logic answer;
+
+  // CLK-DOMAIN RESET
+  // The cfg side's own view of the clk-domain reset clears at once and releases
+  // after three cfg_clk edges. The third edge makes sure that the acknowledge
+  // synchronizer has sampled the level after the reset cleared it, however
+  // short the reset, so no acknowledge from before the reset is taken.
+  sf_reset_sync u_clk_reset_sync (
+    .clk        (cfg_clk),
+    .rst_n      (rst_n),
+    .rst_n_sync (clk_reset_sync_n)
+  );
+
+  always_ff @(posedge cfg_clk or negedge rst_n) begin
+    if (!rst_n)
+      clk_ready <= 1'b0;
+    else
+      clk_ready <= clk_reset_sync_n;
+  end
 
   sf_sync u_ack_sync (
     .clk (cfg_clk),
@@ -29,17 +52,20 @@ module sf_cfg_port (
   );
 
   // HANDSHAKE
-  // A new access also waits for the clk side to drop its acknowledge, because
-  // a cfg-domain reset can leave an earlier access still being answered.
-  assign start = cfg_rst_sync_n && !req_level && !ack_raised && cfg_req && !ack_seen;
-  assign answer = cfg_rst_sync_n && req_level && !ack_raised && ack_seen;
+  // An acknowledge is shown only while the clk side is out of reset. One that
+  // the requester has not seen when the reset comes is dropped, and the access
+  // stays pending, so the clk side performs it again after the reset. Once seen
+  // (answered), the access is complete and is not answered again.
+  assign shown = ack_raised && clk_ready;
+  assign start = cfg_rst_sync_n && clk_ready && cfg_req && !req_level && !ack_raised && !answered && !ack_seen;
+  assign answer = cfg_rst_sync_n && clk_ready && req_level && !ack_raised && !answered && ack_seen;
 
   always_ff @(posedge cfg_clk) begin
     if (!cfg_rst_sync_n)
       req_level <= 1'b0;
     else if (start)
       req_level <= 1'b1;
-    else if (ack_raised && !cfg_req)
+    else if (answered && !cfg_req)
       req_level <= 1'b0;
   end
 
@@ -48,11 +74,18 @@ module sf_cfg_port (
       ack_raised <= 1'b0;
     else if (answer)
       ack_raised <= 1'b1;
-    else if (!req_level && !ack_seen)
+    else if (!clk_ready || (!req_level && !ack_seen))
       ack_raised <= 1'b0;
   end
 
-  assign cfg_ack = ack_raised && cfg_rst_n;
+  always_ff @(posedge cfg_clk) begin
+    if (!cfg_rst_sync_n || (!req_level && !ack_seen))
+      answered <= 1'b0;
+    else if (shown)
+      answered <= 1'b1;
+  end
+
+  assign cfg_ack = ack_raised && clk_ready && cfg_rst_n;
 
   // CAPTURE REGISTERS
   always_ff @(posedge cfg_clk) begin

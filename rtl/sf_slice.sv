@@ -584,6 +584,7 @@ module sf_slice
     .cfg_clk        (cfg_clk),
     .cfg_rst_n      (cfg_rst_n),
     .cfg_rst_sync_n (cfg_rst_sync_n),
+    .rst_n          (rst_n),
     .cfg_req        (cfg_req),
     .cfg_write      (cfg_write),
     .cfg_addr       (cfg_addr),

@@ -38,6 +38,12 @@ reason = "the raw clk-domain reset into its reset synchronizer"
 
 [[crossing]]
 scheme = "reset"
+from = ["rst_n"]
+to = ["u_cfg_port.u_clk_reset_sync.meta", "u_cfg_port.u_clk_reset_sync.rst_n_sync", "u_cfg_port.clk_ready"]
+reason = "the raw clk-domain reset into the register port's three-flop view of it on cfg_clk"
+
+[[crossing]]
+scheme = "reset"
 from = ["cfg_rst_n"]
 to = ["u_cfg_reset_sync.meta", "u_cfg_reset_sync.rst_n_sync"]
 reason = "the raw cfg_clk-domain reset into its reset synchronizer"
@@ -46,7 +52,7 @@ reason = "the raw cfg_clk-domain reset into its reset synchronizer"
 scheme = "qualified"
 from = ["u_regs.hold_rdata"]
 to = ["u_cfg_port.cfg_rdata"]
-reason = "read data held stable while the acknowledge level is high, taken when the synchronized acknowledge arrives"
+reason = "read data loaded only in an access outside a clk-domain reset and held while the acknowledge level is high, taken when the synchronized acknowledge arrives while the cfg side's view of the clk-domain reset is released"
 
 [[crossing]]
 scheme = "qualified"

@@ -116,6 +116,9 @@ package sf_ref_model;
     int widest_set = 0;
     int widest_cycle = 0;
 
+    // ECC_LAST
+    ecc_last_t last_record = '0;
+
     // +watch=SET prints the model's view of one set
     int watched_set = -1;
     bit watching = 0;
@@ -158,6 +161,7 @@ package sf_ref_model;
       busy_lines.delete();
       fills.delete();
       uncorrectable_offset = 0;
+      last_record = '0;
     endfunction
 
     // REQUEST CHANNEL
@@ -914,6 +918,58 @@ package sf_ref_model;
         end
         waiting_set[set] = 0;
       end
+    endfunction
+
+    // ECC_LAST
+    function ecc_last_t error_record(logic kind, logic bank, int row, int pair);
+      ecc_last_t error = '0;
+      error.kind = kind;
+      error.bank = bank;
+      error.row = row[7:0];
+      error.pair = pair[2:0];
+      return error;
+    endfunction
+
+    function ecc_last_t with_error(ecc_last_t record, ecc_last_t error);
+      ecc_last_t next = error;
+      next.valid = 1'b1;
+      next.overwritten = record.valid;
+      return next;
+    endfunction
+
+    function void record_error(ecc_last_t error);
+      last_record = with_error(last_record, error);
+    endfunction
+
+    function void clear_last();
+      last_record.valid = 1'b0;
+      last_record.overwritten = 1'b0;
+    endfunction
+
+    // Errors taken in consecutive cycles and one clearing write among them.
+    // The value that the write returned is the record before its access
+    // cycle, so it tells how many of the errors came before that cycle.
+    function int clear_place(logic [31:0] returned, ecc_last_t errors[$]);
+      ecc_last_t record = last_record;
+      for (int place = 0; place <= errors.size(); place++) begin
+        if (32'(record) == returned)
+          return place;
+        if (place < errors.size())
+          record = with_error(record, errors[place]);
+      end
+      return -1;
+    endfunction
+
+    // An error taken in the clearing cycle is recorded afresh, so the clear
+    // acts as if it came just before that error.
+    function void clear_among(int place, ecc_last_t errors[$]);
+      foreach (errors[index]) begin
+        if (index == place)
+          clear_last();
+        record_error(errors[index]);
+      end
+      if (place >= errors.size())
+        clear_last();
     endfunction
 
     // QUERIES

@@ -42,6 +42,17 @@ package sf_slice_bench;
   localparam real TALLY_SIGMAS = 4.5;
   localparam int BURST_ROUNDS = 16;         // response bursts after each one-pair tally
   localparam int GRANTED_LINES = 8192;
+  localparam int SWEEP_CYCLES = 9;          // clk cycles from a cfg_clk edge to the lookups that a clear meets
+  localparam int RESET_POINTS = 60;         // rst_n offsets after a cfg_req rise, 0 to 21.8 ns
+  localparam real RESET_STEP = 0.37;        // a third of a clk period, in ns
+  localparam int RESET_HOLD = 120;
+  localparam int CAUGHT_ANSWER_LIMIT = 400; // clk cycles from the rst_n release to the answer of a caught access
+  localparam logic [31:0] SWEEP_INJECT = 32'h0000_2b1d;
+  localparam int RELEASE_EDGES = 4;         // cfg_clk edges after the rst_n release with cfg_ack still low
+  localparam real CFG_PERIOD = 5.0;         // ns, as the register clock below
+  localparam int HOLD_EDGES = 40;           // cfg_clk edges that a slow requester keeps cfg_req high after cfg_ack
+  localparam int HOLD_POINTS = 6;
+  localparam logic [31:0] HOLD_INJECT = 32'h0000_1e0c;
 
   typedef struct packed {
     logic        req_ready;
@@ -156,7 +167,13 @@ package sf_slice_bench;
     int          first_ready = -1;
     int          first_accept = -1;
     int          fall_check_from = 0;
-    int          clk_reset_edges = 0;
+    int          reset_edges = 0;       // cfg_clk edges checked with rst_n low
+    int          reset_release = 0;     // clk cycle of the last rst_n release
+    realtime     reset_fell_at = 0;
+    realtime     reset_rose_at = 0;
+    logic        edge_rst_n = 1'b0;     // rst_n at the last cfg_clk edge
+    int          release_edges = 0;     // cfg_clk edges with rst_n high since it was last low
+    realtime     cfg_edge_at = 0;
 
     // REGISTER PORT
     bit          command_pending = 1'b0;
@@ -170,6 +187,13 @@ package sf_slice_bench;
     bit          cfg_aborted = 1'b0;
     int          cfg_raised = 0;        // clk cycle at which cfg_req rose
     int          cfg_acked = 0;         // clk cycle at which cfg_ack was seen
+    realtime     cfg_raised_at = 0;
+    realtime     cfg_acked_at = 0;
+    int          acked_edge = 0;        // release_edges when cfg_ack was seen
+    int          ack_rises = 0;         // rises of cfg_ack seen in the current access
+    int          cfg_hold = 0;          // cfg_clk edges to keep cfg_req high after cfg_ack
+    int          hold_left = 0;
+    int          dropped_edge = 0;      // release_edges when a held cfg_req fell
     int          raised_accepted = 0;
     int          acked_accepted = 0;
     int          raised_offered = 0;
@@ -180,6 +204,7 @@ package sf_slice_bench;
     logic [31:0] last_cfg_rdata = '0;
     int          cfg_quiet = 2;
     bit          access_done = 1'b0;
+    int          earliest_answer = NEVER; // fewest cfg_clk edges from an rst_n release to a caught access's cfg_ack
     logic [31:0] caught = '0;
 
     // WAY PAIRS
@@ -591,7 +616,18 @@ package sf_slice_bench;
 
     // REGISTER PORT
     function void cfg_edge(outputs_t before_edge);
+      logic rst_n = port.rst_n;
+      bit   withdrawn;
       seen = before_edge;
+      cfg_edge_at = $realtime;
+      if (!rst_n)
+        release_edges = 0;
+      else if (release_edges < NEVER)
+        release_edges++;
+
+      // An acknowledge that rose less than a cycle before rst_n fell is withdrawn
+      // unseen, and cfg_rdata may have loaded with it.
+      withdrawn = !rst_n && edge_rst_n;
       if (!port.cfg_rst_n) begin
         if (cfg_checking && seen.cfg_ack !== 1'b0)
           fail("cfg_ack is high while cfg_rst_n is low");
@@ -601,19 +637,26 @@ package sf_slice_bench;
           fail("cfg_ack rose while cfg_req was low");
         if (!seen.cfg_ack && last_cfg_ack && register_drive.cfg_req && cycle > fall_check_from)
           fail("cfg_ack fell while cfg_req was still high");
-        if (cfg_quiet == 0 && !(seen.cfg_ack && !last_cfg_ack) && seen.cfg_rdata !== last_cfg_rdata)
+        if (cfg_quiet == 0 && !(seen.cfg_ack && !last_cfg_ack) && !withdrawn && seen.cfg_rdata !== last_cfg_rdata)
           fail($sformatf("cfg_rdata changed from %h to %h outside the rise of an acknowledge", last_cfg_rdata, seen.cfg_rdata));
-        if (!port.rst_n) begin
-          clk_reset_edges++;
-          if (clk_reset_edges > 3 && seen.cfg_ack && !last_cfg_ack)
-            fail("the register port answered while rst_n was low");
-        end else
-          clk_reset_edges = 0;
+        if (!rst_n) begin
+          reset_edges++;
+          if (seen.cfg_ack !== 1'b0)
+            fail("cfg_ack is high while rst_n is low");
+        end else if (release_edges <= RELEASE_EDGES && seen.cfg_ack !== 1'b0)
+          fail($sformatf("cfg_ack is high at cfg_clk edge %0d after the rst_n release", release_edges));
+        if (register_phase != 0 && seen.cfg_ack && !last_cfg_ack) begin
+          ack_rises++;
+          if (ack_rises > 1)
+            fail($sformatf("cfg_ack rose again in an access to word %0d that the requester had seen acknowledged",
+                           register_drive.cfg_addr));
+        end
         if (cfg_quiet > 0)
           cfg_quiet--;
       end
       last_cfg_ack = seen.cfg_ack;
       last_cfg_rdata = seen.cfg_rdata;
+      edge_rst_n = rst_n;
 
       // four-phase requester
       if (cfg_abort) begin
@@ -631,6 +674,8 @@ package sf_slice_bench;
                command_pending = 1'b0;
                cfg_aborted = 1'b0;
                cfg_raised = cycle;
+               cfg_raised_at = $realtime;
+               ack_rises = 0;
                raised_accepted = accepted_total;
                raised_offered = offered_total;
                raised_ready_low = ready_low_total;
@@ -639,11 +684,25 @@ package sf_slice_bench;
           1: if (seen.cfg_ack) begin
                command_value = seen.cfg_rdata;
                cfg_acked = cycle;
+               cfg_acked_at = $realtime;
+               acked_edge = release_edges;
                acked_accepted = accepted_total;
                acked_offered = offered_total;
                acked_ready_low = ready_low_total;
-               register_drive.cfg_req = 1'b0;
-               register_phase = 2;
+               hold_left = cfg_hold;
+               if (hold_left == 0) begin
+                 register_drive.cfg_req = 1'b0;
+                 register_phase = 2;
+               end else
+                 register_phase = 3;
+             end
+          3: begin
+               hold_left--;
+               if (hold_left == 0) begin
+                 dropped_edge = release_edges;
+                 register_drive.cfg_req = 1'b0;
+                 register_phase = 2;
+               end
              end
           default: if (!seen.cfg_ack) begin
                register_phase = 0;
@@ -706,7 +765,7 @@ package sf_slice_bench;
                        status.busy, status.kind, status.pair, status.rows));
       expect_register(ECC_CORRECTED, 32'h0);
       expect_register(ECC_UNCORRECTABLE, 32'h0);
-      expect_register(ECC_LAST, 32'h0, 32'h1);
+      expect_register(ECC_LAST, 32'h0);
       expect_register(ECC_INJECT, 32'h0, 32'h8000_0000);
     endtask
 
@@ -883,17 +942,19 @@ package sf_slice_bench;
     endtask
 
     // Reset of the clk domain alone, asserted between clock edges
-    task clk_reset(int hold, bit write_during_walk = 1'b0);
+    task clk_reset(int hold, bit write_during_walk = 1'b0, bit announce = 1'b1);
       int released;
       bit written = 1'b0;
       logic [33:0] stale[$];
-      $display("NOTE rst_n falls at cycle %0d with req_ready %b rsp_valid %b binv_valid %b", cycle, seen.req_ready,
-               seen.rsp_valid, seen.binv_valid);
+      if (announce)
+        $display("NOTE rst_n falls at cycle %0d with req_ready %b rsp_valid %b binv_valid %b", cycle, seen.req_ready,
+                 seen.rsp_valid, seen.binv_valid);
       port.rst_n = 1'b0;
+      reset_fell_at = $realtime;
       #0.01;
-      if (seen.req_ready !== 1'b0 || seen.rsp_valid !== 1'b0 || seen.binv_valid !== 1'b0)
-        fail($sformatf("right after rst_n fell: req_ready %b rsp_valid %b binv_valid %b", seen.req_ready, seen.rsp_valid,
-                       seen.binv_valid));
+      if (seen.req_ready !== 1'b0 || seen.rsp_valid !== 1'b0 || seen.binv_valid !== 1'b0 || seen.cfg_ack !== 1'b0)
+        fail($sformatf("right after rst_n fell: req_ready %b rsp_valid %b binv_valid %b cfg_ack %b", seen.req_ready,
+                       seen.rsp_valid, seen.binv_valid, seen.cfg_ack));
 
       // The home node cancels its acknowledges and the clusters give up every line.
       model.unacknowledged_lines(stale);
@@ -915,8 +976,15 @@ package sf_slice_bench;
       first_ready = -1;
       first_accept = -1;
       after_reset = 1'b1;
+
+      // A release on a cfg_clk edge races the port's reset synchronizer against
+      // the bench's edge count, so it moves to a later clk cycle.
+      while ($realtime - cfg_edge_at < 0.001 || $realtime - cfg_edge_at > CFG_PERIOD - 0.001)
+        @(negedge port.clk);
       port.rst_n = 1'b1;
       released = cycle;
+      reset_release = cycle;
+      reset_rose_at = $realtime;
       if (write_during_walk)
         fork
           begin
@@ -1268,6 +1336,8 @@ package sf_slice_bench;
       logic [31:0] previous;
       logic [31:0] value;
       status_t status;
+      answer_t answer;
+      logic [33:0] flipped_line = line(ROWS + 45, fresh_tag());
       logic [PAIRS-1:0] top = PAIRS'(1) << (PAIRS - 1);
       start_run();
 
@@ -1282,8 +1352,7 @@ package sf_slice_bench;
       if (previous != value)
         fail($sformatf("write to STATUS returned %h, it read %h", previous, value));
       expect_register(STATUS, value);
-      write_register(ECC_LAST, 32'hffff_ffff, previous);
-      expect_register(ECC_LAST, previous);
+      clear_last(32'hffff_ffff);
       write_register(ECC_CORRECTED, 32'h1234_5678, previous);
       expect_register(ECC_CORRECTED, 32'h0);
       write_register(ECC_UNCORRECTABLE, 32'h0, previous);
@@ -1299,6 +1368,14 @@ package sf_slice_bench;
         fail($sformatf("ECC_INJECT write returned %h, expected %h", previous, value));
       expect_register(ECC_INJECT, inject_word(63, 5, 1'b0, 1'b0, 1'b0));
       write_register(ECC_INJECT, 32'h0, previous);
+
+      // clearing write to ECC_LAST over a record
+      arm_injection(33, 0, 1'b0, 1'b1);
+      isolated(flipped_line, READ_UNIQUE, 2'd2, answer);
+      isolated(flipped_line, LOOKUP, 2'd0, answer);
+      expect_last(1'b0, 1'b1, 45, 0);
+      clear_last(32'hffff_ffff);
+      write_register(ECC_CORRECTED, 32'h0, previous);
 
       // full sets, so the drain waits on a table that cannot empty
       choose_hot(32);
@@ -1595,6 +1672,9 @@ package sf_slice_bench;
       isolated(line(double_set, fresh_tag()), READ_UNIQUE, 2'd1, answer);
       settle();
       expect_register(ECC_UNCORRECTABLE, model.expected_uncorrectable());
+      expect_last(1'b1, 1'b1, double_set - ROWS, 0);
+
+      test_last_record();
     endtask
 
     // No error was injected, so no word may have failed
@@ -1602,18 +1682,129 @@ package sf_slice_bench;
       status_t status;
       expect_register(ECC_CORRECTED, 32'h0);
       expect_register(ECC_UNCORRECTABLE, 32'(model.expected_uncorrectable()));
-      expect_register(ECC_LAST, 32'h0, 32'h1);
+      expect_register(ECC_LAST, 32'h0, 32'h4001);
       read_status(status);
     endtask
 
-    task expect_last(logic kind, logic bank, int row, int pair);
-      ecc_last_t expected = '0;
-      expected.valid = 1'b1;
-      expected.kind = kind;
-      expected.bank = bank;
-      expected.row = row[7:0];
-      expected.pair = pair[2:0];
-      expect_register(ECC_LAST, 32'(expected), 32'h3fff);
+    // The test names the latest error. Count gives the errors taken since the
+    // last check, which matter only for overwritten.
+    task expect_last(logic kind, logic bank, int row, int pair, int count = 1);
+      repeat (count)
+        model.record_error(model.error_record(kind, bank, row, pair));
+      expect_register(ECC_LAST, 32'(model.last_record));
+    endtask
+
+    task clear_last(logic [31:0] data = 32'h0);
+      logic [31:0] previous;
+      write_register(ECC_LAST, data, previous);
+      if (previous !== 32'(model.last_record)) begin
+        fail($sformatf("clearing write to ECC_LAST returned %h, expected %h", previous, model.last_record));
+        model.last_record = previous;
+      end
+      model.clear_last();
+      expect_register(ECC_LAST, 32'(model.last_record));
+    endtask
+
+    // ECC_LAST RECORD
+    // Uncorrectable words in two empty sets, one in each bank, give an error
+    // at every read of their set.
+    task test_last_record();
+      answer_t answer;
+      logic [31:0] previous;
+      int first_set = 140;
+      int second_set = ROWS + 230;
+      logic [33:0] first_line = line(first_set, fresh_tag());
+      logic [33:0] second_line = line(second_set, fresh_tag());
+      ecc_last_t errors[$];
+      int places[3] = '{0, 0, 0};
+      int last_place = 2;
+
+      if (model.live_ways(first_set) != 0 || model.live_ways(second_set) != 0)
+        fail($sformatf("set %0d or set %0d is not empty before its uncorrectable word is written", first_set, second_set));
+      for (int count = 0; count < 2; count++)
+        isolated(line(first_set, fresh_tag()), READ_UNIQUE, 2'(count), answer);
+      arm_injection(5, 44, 1'b1, 1'b0);
+      isolated(first_line, READ_UNIQUE, 2'd2, answer, 1'b1);
+      for (int count = 0; count < 6; count++)
+        isolated(line(second_set, fresh_tag()), READ_UNIQUE, 2'(count), answer);
+      arm_injection(19, 58, 1'b1, 1'b1);
+      isolated(second_line, READ_UNIQUE, 2'd3, answer, 1'b1);
+      errors.push_back(model.error_record(1'b1, 1'b0, first_set, 1));
+      errors.push_back(model.error_record(1'b1, 1'b1, second_set - ROWS, 3));
+
+      // clears keep kind, bank, row and pair
+      clear_last(32'hffff_ffff);
+      clear_last(32'h0);
+
+      // overwritten
+      isolated(first_line, LOOKUP, 2'd0, answer);
+      expect_last(1'b1, 1'b0, first_set, 1);
+      expect_register(ECC_LAST, 32'(model.last_record));
+      isolated(second_line, LOOKUP, 2'd1, answer);
+      expect_last(1'b1, 1'b1, second_set - ROWS, 3);
+      isolated(first_line, LOOKUP, 2'd2, answer);
+      expect_last(1'b1, 1'b0, first_set, 1);
+      write_register(ECC_CORRECTED, 32'h0, previous);
+      write_register(ECC_INJECT, 32'h0, previous);
+      expect_register(ECC_LAST, 32'(model.last_record));
+      clear_last($urandom);
+      isolated(second_line, LOOKUP, 2'd3, answer);
+      expect_last(1'b1, 1'b1, second_set - ROWS, 3);
+
+      // An error in the clearing cycle. The two lookups are taken in
+      // consecutive cycles by different banks, so their errors reach ECC_LAST
+      // one cycle apart. The value that the clearing write returns places its
+      // access cycle among them, and a return of the first error alone places
+      // it exactly in the cycle of the second. The write is issued just after
+      // a cfg_clk edge, so its access cycle keeps one distance from that edge
+      // while the lookups move one cycle a step.
+      for (int offset = 0; offset < SWEEP_CYCLES; offset++) begin
+        int first_ticket;
+        int second_ticket;
+        int place;
+        wait_quiet();
+        clear_last();
+        @(posedge port.cfg_clk);
+        fork
+          begin
+            #0.1;
+            write_register(ECC_LAST, 32'h0, previous);
+          end
+          begin
+            repeat (offset) @(negedge port.clk);
+            first_ticket = send(first_line, LOOKUP, 2'd0);
+            second_ticket = send(second_line, LOOKUP, 2'd1);
+          end
+        join
+        wait_quiet();
+        if (tickets[second_ticket].accepted != tickets[first_ticket].accepted + 1
+            || tickets[second_ticket].answered != tickets[first_ticket].answered + 1)
+          fail($sformatf("the two lookups were taken at cycles %0d and %0d and answered at cycles %0d and %0d, expected one cycle apart",
+                         tickets[first_ticket].accepted, tickets[second_ticket].accepted,
+                         tickets[first_ticket].answered, tickets[second_ticket].answered));
+        place = model.clear_place(previous, errors);
+        if (place < 0) begin
+          fail($sformatf("clearing write to ECC_LAST at offset %0d returned %h, which neither error before it explains",
+                         offset, previous));
+          read_register(ECC_LAST, previous);
+          model.last_record = previous;
+          continue;
+        end
+        if (place > last_place)
+          fail($sformatf("the clear at offset %0d came after %0d errors, at the offset before after %0d", offset, place,
+                         last_place));
+        last_place = place;
+        places[place]++;
+        model.clear_among(place, errors);
+        expect_register(ECC_LAST, 32'(model.last_record));
+      end
+      $display("NOTE ECC_LAST clears with 0, 1 and 2 of the errors before them: %0d, %0d and %0d", places[0],
+               places[1], places[2]);
+      if (places[0] == 0 || places[1] == 0 || places[2] == 0)
+        fail($sformatf("the clear sweep placed %0d, %0d and %0d clears after 0, 1 and 2 errors, and none of them may be 0",
+                       places[0], places[1], places[2]));
+      expect_register(ECC_UNCORRECTABLE, model.expected_uncorrectable());
+      settle();
     endtask
 
     // HAZARDS AND ORDERING
@@ -1997,9 +2188,9 @@ package sf_slice_bench;
       while (!access_done)
         @(negedge port.cfg_clk);
       value = caught;
-      if (value !== 32'(ALL_PAIRS >> 1) && value !== 32'(ALL_PAIRS))
-        fail($sformatf("the read of WAY_ENABLE caught by the reset returned %h", value));
-      $display("NOTE the read of WAY_ENABLE caught by the reset returned %h", value);
+      if (value !== 32'(ALL_PAIRS))
+        fail($sformatf("the read of WAY_ENABLE caught by the reset returned %h, the value after the reset is %h", value,
+                       32'(ALL_PAIRS)));
       repeat (100) @(negedge port.clk);
       settle();
       check_reset_registers();
@@ -2039,9 +2230,11 @@ package sf_slice_bench;
       drain_pair(PAIRS - 1);
       drain_pair(PAIRS - 2);
       settle();
+      expect_last(1'b1, 1'b1, bad_set - ROWS, PAIRS - 1, 3);
       @(negedge port.clk);
       #0.3;
       clk_reset(8, 1'b1);
+      expect_register(ECC_LAST, 32'h0);
       isolated(line(bad_set, fresh_tag()), LOOKUP, 2'd1, answer);
       if (answer != 0)
         fail($sformatf("the set that held an uncorrectable word answers %s after the reset", answer_text(answer)));
@@ -2052,6 +2245,265 @@ package sf_slice_bench;
         for (int set = 0; set < SETS; set++)
           void'(send(line(interleaved(set), pool_tag(index)), LOOKUP, 2'd0));
       settle();
+    endtask
+
+    // REGISTER PORT ACROSS A CLK-DOMAIN RESET
+    // One access raised at a cfg_clk edge on an idle slice, with rst_n asserted
+    // offset ns after cfg_req rose. Place tells when the requester saw cfg_ack:
+    // 0 before rst_n fell, 1 while it was low, 2 after its release.
+    task caught_access(input logic write, input logic [3:0] address, input logic [31:0] data, input real offset,
+                       output logic [31:0] value, output int place, output string timing);
+      realtime raised;
+      settle();
+      @(negedge port.cfg_clk);
+      access_done = 1'b0;
+      fork
+        begin
+          cfg_access(write, address, data, caught);
+          access_done = 1'b1;
+        end
+      join_none
+      @(posedge port.cfg_clk);
+      raised = $realtime;
+      #(offset);
+      clk_reset(RESET_HOLD, 1'b0, 1'b0);
+      while (!access_done) begin
+        @(negedge port.cfg_clk);
+        if (!access_done && cycle - reset_release > CAUGHT_ANSWER_LIMIT) begin
+          fail($sformatf("the access to word %0d caught by rst_n %0.2f ns after cfg_req was not answered within %0d cycles of the release",
+                         address, offset, CAUGHT_ANSWER_LIMIT));
+          finish_run();
+        end
+      end
+      if (cfg_raised_at != raised)
+        fail($sformatf("cfg_req rose at %0.3f ns, not at the cfg_clk edge at %0.3f ns", cfg_raised_at, raised));
+      value = caught;
+      if (cfg_acked_at < reset_fell_at)
+        place = 0;
+      else if (cfg_acked_at < reset_rose_at)
+        place = 1;
+      else
+        place = 2;
+      if (place == 2 && acked_edge < earliest_answer)
+        earliest_answer = acked_edge;
+      timing = $sformatf("cfg_req rose at %0.3f ns, rst_n fell at %0.3f ns and rose at %0.3f ns, cfg_ack seen at %0.3f ns",
+                         cfg_raised_at, reset_fell_at, reset_rose_at, cfg_acked_at);
+      timing = $sformatf("%s (cycle %0d), req_ready rose at cycle %0d", timing, cfg_acked, first_ready);
+    endtask
+
+    function void sweep_summary(string sweep, int places[3], int failed, int edges);
+      $display("NOTE reset sweep of %s: %0d points at 0 to %0.2f ns after cfg_req, answered %0d after the release, %0d while rst_n was low and %0d before it fell, %0d failed, %0d cfg_clk edges checked with rst_n low, earliest answer seen at cfg_clk edge %0d after the release",
+               sweep, RESET_POINTS, (RESET_POINTS - 1) * RESET_STEP, places[2], places[1], places[0], failed,
+               reset_edges - edges, earliest_answer);
+
+      // The release check only tells a port that leaves reset one edge early if
+      // some access is answered as soon as the port allows.
+      if (earliest_answer != RELEASE_EDGES + 1)
+        fail($sformatf("the reset sweep of %s answered no caught access at cfg_clk edge %0d after the release",
+                       sweep, RELEASE_EDGES + 1));
+      if (places[1] + places[2] == 0)
+        fail($sformatf("the reset sweep of %s caught no access", sweep));
+      if (reset_edges == edges)
+        fail($sformatf("the reset sweep of %s checked cfg_ack at no cfg_clk edge with rst_n low", sweep));
+    endfunction
+
+    task sweep_writes();
+      string sweep = "ECC_INJECT writes";
+      int places[3] = '{0, 0, 0};
+      int failed = 0;
+      int edges = reset_edges;
+      earliest_answer = NEVER;
+      for (int point = 0; point < RESET_POINTS; point++) begin
+        real offset;
+        int errors;
+        int place;
+        string timing;
+        logic [31:0] previous;
+        logic [31:0] value;
+        logic [31:0] expected;
+        offset = point * RESET_STEP;
+        errors = model.errors;
+        caught_access(1'b1, ECC_INJECT, SWEEP_INJECT, offset, previous, place, timing);
+        places[place]++;
+        if (previous !== 32'h0)
+          fail($sformatf("ECC_INJECT write caught by rst_n %0.2f ns after cfg_req returned %h, expected 0", offset,
+                         previous));
+
+        // performed after the reset
+        expected = place == 0 ? 32'h0 : SWEEP_INJECT;
+        settle();
+        read_register(ECC_INJECT, value);
+        if (value !== expected)
+          fail($sformatf("ECC_INJECT reads %h after a write caught by rst_n %0.2f ns after cfg_req, expected %h", value,
+                         offset, expected));
+        write_register(ECC_INJECT, 32'h0, previous);
+        if (model.errors != errors) begin
+          failed++;
+          $display("NOTE %s, rst_n %0.2f ns after cfg_req: %s", sweep, offset, timing);
+        end
+      end
+      sweep_summary(sweep, places, failed, edges);
+    endtask
+
+    // WAY_ENABLE differs from its reset value, with one pair drained
+    task sweep_reads();
+      string sweep = "WAY_ENABLE reads";
+      int places[3] = '{0, 0, 0};
+      int failed = 0;
+      int edges = reset_edges;
+      earliest_answer = NEVER;
+      for (int point = 0; point < RESET_POINTS; point++) begin
+        real offset;
+        int errors;
+        int place;
+        string timing;
+        logic [31:0] drained;
+        logic [31:0] value;
+        logic [31:0] expected;
+        offset = point * RESET_STEP;
+        errors = model.errors;
+        drain_pair(point % PAIRS);
+        drained = 32'(enables);
+        caught_access(1'b0, WAY_ENABLE, 32'h0, offset, value, place, timing);
+        places[place]++;
+        expected = place == 0 ? drained : 32'(ALL_PAIRS);
+        if (value !== expected)
+          fail($sformatf("WAY_ENABLE read caught by rst_n %0.2f ns after cfg_req returned %h, expected %h", offset,
+                         value, expected));
+        if (model.errors != errors) begin
+          failed++;
+          $display("NOTE %s, rst_n %0.2f ns after cfg_req: %s", sweep, offset, timing);
+        end
+      end
+      sweep_summary(sweep, places, failed, edges);
+    endtask
+
+    // A caught write is answered in the initialization walk after the reset, so
+    // it lands there and is rejected.
+    task sweep_enable_writes();
+      string sweep = "WAY_ENABLE writes";
+      int places[3] = '{0, 0, 0};
+      int failed = 0;
+      int edges = reset_edges;
+      earliest_answer = NEVER;
+      for (int point = 0; point < RESET_POINTS; point++) begin
+        real offset;
+        int errors;
+        int place;
+        string timing;
+        logic [31:0] previous;
+        status_t status;
+        offset = point * RESET_STEP;
+        errors = model.errors;
+        caught_access(1'b1, WAY_ENABLE, 32'(ALL_PAIRS & ~(PAIRS'(1) << (point % PAIRS))), offset, previous, place,
+                      timing);
+        places[place]++;
+        if (previous !== 32'(ALL_PAIRS))
+          fail($sformatf("WAY_ENABLE write caught by rst_n %0.2f ns after cfg_req returned %h, expected %h", offset,
+                         previous, 32'(ALL_PAIRS)));
+        if (place != 0) begin
+          if (cfg_acked >= first_ready)
+            fail($sformatf("WAY_ENABLE write caught by rst_n %0.2f ns after cfg_req was answered at cycle %0d, after the walk ended at cycle %0d",
+                           offset, cfg_acked, first_ready));
+          rejected_expected = 1'b1;
+        end
+        read_status(status);
+        expect_register(WAY_ENABLE, 32'(ALL_PAIRS));
+        if (model.errors != errors) begin
+          failed++;
+          $display("NOTE %s, rst_n %0.2f ns after cfg_req: %s", sweep, offset, timing);
+        end
+      end
+      sweep_summary(sweep, places, failed, edges);
+    endtask
+
+    // SLOW REQUESTER ACROSS A CLK-DOMAIN RESET
+    // The requester keeps cfg_req high for HOLD_EDGES cfg_clk edges after it saw
+    // cfg_ack, and rst_n falls delay ns after that edge. The access must not be
+    // answered again, and it ends once cfg_req falls.
+    task held_access(input logic write, input logic [3:0] address, input logic [31:0] data, input real delay,
+                     output logic [31:0] value, output int spare);
+      int waited = 0;
+      settle();
+      cfg_hold = HOLD_EDGES;
+      access_done = 1'b0;
+      fork
+        begin
+          cfg_access(write, address, data, caught);
+          access_done = 1'b1;
+        end
+      join_none
+      do begin
+        @(posedge port.cfg_clk);
+        #0.01;
+        waited++;
+        if (waited > 4000) begin
+          fail($sformatf("the held access to word %0d was never acknowledged", address));
+          finish_run();
+        end
+      end while (register_phase != 3);
+      #(delay - 0.01);
+      if (register_phase != 3 || seen.cfg_ack !== 1'b1)
+        fail($sformatf("cfg_ack is %b %0.2f ns into the hold of cfg_req for word %0d, before any reset", seen.cfg_ack,
+                       delay, address));
+      clk_reset(RESET_HOLD, 1'b0, 1'b0);
+      while (!access_done)
+        @(negedge port.cfg_clk);
+      cfg_hold = 0;
+      if (seen.cfg_ack !== 1'b0)
+        fail($sformatf("cfg_ack is high after the held access to word %0d ended", address));
+      value = caught;
+      spare = dropped_edge;
+    endtask
+
+    task sweep_held(input logic write);
+      real delays[HOLD_POINTS] = '{0.4, 4.6, 13.3, 31.7, 96.2, 191.4};
+      string sweep = write ? "held ECC_INJECT writes" : "held WAY_ENABLE reads";
+      int released = 0;
+      for (int point = 0; point < HOLD_POINTS; point++) begin
+        int spare;
+        logic [31:0] expected;
+        logic [31:0] value;
+        logic [31:0] after;
+        if (write) begin
+          expected = 32'h0;
+          held_access(1'b1, ECC_INJECT, HOLD_INJECT, delays[point], value, spare);
+        end else begin
+          drain_pair(point % PAIRS);
+          expected = 32'(enables);
+          held_access(1'b0, WAY_ENABLE, 32'h0, delays[point], value, spare);
+        end
+        if (value !== expected)
+          fail($sformatf("the %s with rst_n %0.1f ns into the hold returned %h, expected %h", sweep, delays[point],
+                         value, expected));
+        if (spare > RELEASE_EDGES)
+          released++;
+
+        // next access
+        if (write) begin
+          read_register(ECC_INJECT, after);
+          if (after !== HOLD_INJECT && after !== 32'h0)
+            fail($sformatf("ECC_INJECT reads %h after a held write caught by rst_n %0.1f ns into the hold", after,
+                           delays[point]));
+          write_register(ECC_INJECT, 32'h0, value);
+          if (value !== after)
+            fail($sformatf("the ECC_INJECT write after a held write returned %h, it read %h", value, after));
+        end else
+          expect_register(WAY_ENABLE, 32'(ALL_PAIRS));
+      end
+      $display("NOTE %s: %0d points, %0d with rst_n released at least %0d cfg_clk edges before cfg_req fell", sweep,
+               HOLD_POINTS, released, RELEASE_EDGES + 1);
+      if (released == 0)
+        fail($sformatf("no %s point released rst_n while cfg_req was still held", sweep));
+    endtask
+
+    task test_reset_port();
+      start_run();
+      sweep_writes();
+      sweep_reads();
+      sweep_enable_writes();
+      sweep_held(1'b1);
+      sweep_held(1'b0);
     endtask
 
     // CFG-DOMAIN RESET
@@ -2199,6 +2651,7 @@ package sf_slice_bench;
         "hazards":      test_hazards();
         "backpressure": test_backpressure();
         "reset_clk":    test_reset_clk();
+        "reset_port":   test_reset_port();
         "reset_cfg":    test_reset_cfg();
         "random":       test_random();
         default:        fail($sformatf("unknown test %s", test_name));

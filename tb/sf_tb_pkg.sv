@@ -56,7 +56,8 @@ package sf_tb_pkg;
   } status_t;
 
   typedef struct packed {
-    logic [17:0] spare;
+    logic [16:0] spare;
+    logic        overwritten;
     logic [2:0]  pair;
     logic [7:0]  row;
     logic        bank;
