@@ -40,8 +40,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: all platform check-memories synth floorplan place early check-floorplan floorplan-faults fast-reference-faults ci model xcheck mutant-equivalence \
         run-synth run-floorplan run-place synth-ways place-report image cts route final gds views signoff \
         run-cts run-route run-eco eco-round eco run-vt vt run-final clock-report scan-shift routed-image spare-image integration-tables model-derate-probe \
-        views-check eco-src eco-synth run-eco-synth base patch run-patch signoff-frozen check-floorplan-patch scan-shift-patch xcheck-eco patch-image frozen-layers \
-        clean FORCE
+        views-check clean FORCE
 
 all: place
 
@@ -180,9 +179,6 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) floorplan-faults
 	$(MAKE) fast-reference-faults
-	$(MAKE) eco-src
-	$(SIGNOFF) run signoff/sf_slice_eco.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/sf_slice_eco.ci
-	$(MAKE) xcheck-eco
 
 model:
 	$(MAKE) -C model
@@ -447,9 +443,7 @@ spare-image: final
 
 SIGNOFF_ARGS ?=
 
-# The frozen design of release 1.1.1 as its own tree signs it off, for a
-# rebuild in place. Release 1.2 is signed off by make signoff, below.
-signoff-frozen: final
+signoff: final
 	@status=0; \
 	$(SIGNOFF) run signoff/sf_slice.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(RESULTS)/6_final.odb || status=1; \
@@ -460,43 +454,6 @@ signoff-frozen: final
 	$(MAKE) --no-print-directory routed-image || status=1; \
 	$(MAKE) --no-print-directory spare-image || status=1; \
 	exit $$status
-
-# Release 1.2: the base, the spare cell patch and the patched block's
-# sign-off, then the project's scripts on the patched database.
-PATCH_DB = $(PATCH_RESULTS)/6_final.odb
-SPARE_USED = $(shell grep -o 'spare_c[0-9]*_r[0-9]*_[a-z0-9]*' eco/ecc_last.tcl | sort -u)
-
-signoff: patch eco-synth
-	@status=0; \
-	$(SIGNOFF) run signoff/sf_slice_eco.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(PATCH_DB) CLOCK_OUT=$(PATCH_REPORTS)/clock_6_final.txt || status=1; \
-	$(MAKE) --no-print-directory check-floorplan-patch || status=1; \
-	$(MAKE) --no-print-directory scan-shift-patch || status=1; \
-	$(MAKE) --no-print-directory xcheck-eco || status=1; \
-	$(MAKE) --no-print-directory mutant-equivalence || status=1; \
-	$(MAKE) --no-print-directory patch-image || status=1; \
-	$(MAKE) --no-print-directory frozen-layers || status=1; \
-	exit $$status
-
-check-floorplan-patch:
-	SF_DB=$(PATCH_DB) SF_CONFIG=flow/config.mk SF_SYNTH=$(BASE_REPORTS)/synth_cells.txt \
-	  SF_SPARE_USED="$(SPARE_USED)" $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
-
-scan-shift-patch:
-	SCAN_NETLIST=$(PATCH_RESULTS)/6_final.v SCAN_CHAINS=$(BASE_REPORTS)/scan_chains.txt sh scripts/scan_shift.sh
-
-xcheck-eco: eco-src
-	SF_DESIGN=$(ECO_SRC)/design.json sh checks/xcheck.sh
-
-# The patch over the block: the spares that it takes and the nets that it
-# routed again, named by the commit.
-patch-image: patch
-	SF_DB=$(PATCH_DB) SF_PATCH_NETS=$(PATCH_REPORTS)/6_patch_nets.txt SF_SPARE_USED="$(SPARE_USED)" \
-	  SF_BOXES=$(PATCH_REPORTS)/patch_boxes.txt \
-	  $(OPENROAD) -no_init -exit scripts/patch_boxes.tcl > $(PATCH_LOGS)/6_patch_image.log 2>&1 \
-	  || { tail -20 $(PATCH_LOGS)/6_patch_image.log; exit 1; }
-	$(PYTHON_EXE) scripts/patch_image.py $(PATCH_REPORTS)/patch_boxes.txt runs/sf_slice_patch.png \
-	  "$$(git rev-parse --short HEAD)"
 
 # VIEWS
 # A timing model is written for each mode and corner, each in a session of its
@@ -509,10 +466,9 @@ patch-image: patch
 VIEWS := $(FLOW_WORK)/views
 VIEWS_WORK := $(FLOW_WORK)/views_work
 
-# The views are written from the patched database of release 1.2.
-VIEW_RESULTS = $(PATCH_RESULTS)
+VIEW_RESULTS = $(RESULTS)
 
-views: patch
+views: final
 	rm -rf $(VIEWS) $(VIEWS_WORK)
 	@mkdir -p $(VIEWS)/constraints $(LOGS)
 	lef=$(VIEWS)/sf_slice.lef; \
@@ -585,124 +541,6 @@ integration-tables:
 	  SF_FAST_TIMING=$(VIEWS_WORK)/func_fast/block_timing.txt \
 	  SF_TABLE=$(DEPTH_TABLE) SF_RUN="$(TABLE_RUN), at SS" \
 	  $(OPENROAD) -no_init -exit -threads $(NUM_CORES) scripts/input_depth.tcl
-
-# FUNCTIONAL ECO SOURCES
-# The RTL and bench of the metal-only ECO are the frozen files with the
-# patches of eco/ applied, in a copy. Its design file lists the copies.
-ECO_SRC := build/eco/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-
-eco-src:
-	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	@cp -r rtl tb sim $(ECO_SRC)/
-	@for patch_file in $(ECO_PATCHES); do \
-	  patch -s -p1 -d $(ECO_SRC) < $$patch_file || { echo "eco-src: $$patch_file does not apply"; exit 1; }; \
-	done
-	@$(PYTHON_EXE) scripts/eco_design.py design.json $(ECO_SRC) > $(ECO_SRC)/design.json
-	@echo "eco-src: $(words $(ECO_PATCHES)) patches applied in $(ECO_SRC)"
-
-
-# FUNCTIONAL ECO SYNTHESIS
-# The patched RTL through the frozen design's synthesis, for equiv to compare
-# the patched layout with.
-ECO_FLOW := build/eco/flow
-ECO_STAMPS := $(ECO_FLOW)/stamps
-ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-ECO_ORFS = $(ORFS) WORK_HOME=$(abspath $(ECO_FLOW)) VERILOG_FILES="$(abspath $(ECO_RTL_FILES))"
-
-$(ECO_STAMPS)/synth.hash: $(STAMPS)/platform.hash eco-src FORCE
-	@scripts/stage_hash.sh $@ $< design.json $(ECO_RTL_FILES) $(SDC_FILES) flow/synth_keep.tcl \
-	  flow/config.mk@DESIGN flow/config.mk@SYNTHESIS -- '$(SYNTH_DONT_USE)'
-
-$(ECO_STAMPS)/synth.done: $(ECO_STAMPS)/synth.hash $(STAMPS)/platform.done FORCE
-	$(if $(DRY_RUN),@echo "eco-synth: not run under make -n",@cmp -s $< $@ || { $(MAKE) --no-print-directory run-eco-synth && cp $< $@; })
-
-run-eco-synth:
-	$(ECO_ORFS) clean_synth
-	$(ECO_ORFS) 'DONT_USE_CELLS=$(SYNTH_DONT_USE)' synth
-	@grep -q 'last_overwritten' $(ECO_FLOW)/results/asap7/sf_slice/base/1_2_yosys.v \
-	  || { echo "eco-synth: the patched RTL's new register is not in the netlist"; exit 1; }
-
-eco-synth: $(ECO_STAMPS)/synth.done
-
-# BASE
-# The metal-only ECO starts from release 1.1.1's final database, built by
-# that commit's own tree and make in build/base, so that its base layers are
-# the released ones. The checksum of its final DEF goes to the run record.
-BASE_COMMIT := 258d62164020cdea5cddecc8436d899eb920020b
-BASE_DIR := build/base
-BASE_RESULTS := $(BASE_DIR)/build/flow/results/asap7/sf_slice/base
-BASE_REPORTS := $(BASE_DIR)/build/flow/reports/asap7/sf_slice/base
-
-$(BASE_DIR)/commit: FORCE
-	@mkdir -p $(BASE_DIR)
-	@if [ "$$(cat $@ 2>/dev/null)" != "$(BASE_COMMIT)" ]; then \
-	  rm -rf $(BASE_DIR) && mkdir -p $(BASE_DIR) && \
-	  git archive $(BASE_COMMIT) | tar -x -C $(BASE_DIR) && echo $(BASE_COMMIT) > $@; \
-	fi
-
-# One make at a time in the base's tree, and none under make -n: a dry run
-# still runs the sub-makes of a stamp rule and then writes the stamp.
-DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
-
-base: $(BASE_DIR)/commit
-	$(if $(DRY_RUN),@echo "base: not built under make -n",flock $(BASE_DIR)/.lock $(MAKE) --no-print-directory -C $(BASE_DIR) final)
-	@sha256sum $(BASE_RESULTS)/6_final.def | sed 's| .*/| |' | tee $(BASE_DIR)/final_def.sha256
-
-
-# SPARE CELL PATCH
-# The patch of eco/ecc_last.tcl on the base's final database: spare cells
-# rewired and the changed nets routed again on M1 to M4. The final report and
-# GDS steps of the flow then run on it as the flow variant eco.
-PATCH_WORK := build/patch/flow
-PATCH_STAMPS := $(PATCH_WORK)/stamps
-PATCH_RESULTS := $(PATCH_WORK)/results/asap7/sf_slice/eco
-PATCH_REPORTS := $(PATCH_WORK)/reports/asap7/sf_slice/eco
-PATCH_LOGS := $(PATCH_WORK)/logs/asap7/sf_slice/eco
-PATCH_ORFS = $(ORFS) WORK_HOME=$(abspath $(PATCH_WORK)) FLOW_VARIANT=eco
-PATCH_CLOCK_NET := clknet_leaf_132_clk_regs
-PATCH_END_ITERATION := 10
-
-$(PATCH_STAMPS)/patch.hash: base FORCE
-	@scripts/stage_hash.sh $@ $(BASE_DIR)/final_def.sha256 flow/patch.tcl eco/ecc_last.tcl \
-	  'Makefile@SPARE CELL PATCH' flow/config.mk@FINISH $(FINAL_HOOKS)
-
-$(PATCH_STAMPS)/patch.done: $(PATCH_STAMPS)/patch.hash $(STAMPS)/platform.done FORCE
-	$(if $(DRY_RUN),@echo "patch: not run under make -n",@cmp -s $< $@ && test -s $(PATCH_RESULTS)/6_final.gds || { rm -f $@; $(MAKE) --no-print-directory run-patch && cp $< $@; })
-
-run-patch:
-	rm -rf $(PATCH_RESULTS) $(PATCH_REPORTS) $(PATCH_LOGS)
-	@mkdir -p $(PATCH_RESULTS) $(PATCH_REPORTS) $(PATCH_LOGS)
-	cp $(BASE_RESULTS)/6_final.odb $(PATCH_RESULTS)/6_base.odb
-	cp $(BASE_RESULTS)/6_final.sdc $(PATCH_RESULTS)/6_base.sdc
-	$(PATCH_ORFS) RUN_SCRIPT=$(abspath flow/patch.tcl) RUN_LOG_NAME_STEM=6_patch \
-	  SF_PATCH=$(abspath eco/ecc_last.tcl) SF_PATCH_CLOCK_NET=$(PATCH_CLOCK_NET) \
-	  SF_PATCH_END_ITERATION=$(PATCH_END_ITERATION) run
-	@grep -E "FLW-09(07|10|11)" $(PATCH_LOGS)/6_patch.log
-	cp $(BASE_RESULTS)/6_final.sdc $(PATCH_RESULTS)/6_1_fill.sdc
-	cp $(BASE_RESULTS)/6_final.sdc $(PATCH_RESULTS)/6_final.sdc
-	$(PATCH_ORFS) do-6_report
-	$(PATCH_ORFS) do-gds
-	@test -s $(PATCH_RESULTS)/6_final.gds
-
-patch: $(PATCH_STAMPS)/patch.done
-
-
-# MASKS
-# The frozen check on every metal and via layer, in a run of its own: a layer
-# whose wires differ from the base's is a mask that the patch changes.
-FROZEN_LAYERS_ALL := M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7 V7 M8 V8 M9
-comma := ,
-frozen-layers: patch
-	@mkdir -p build/frozen_layers
-	sed -e '0,/^name = /s/^name = .*/name = "sf_slice_eco_layers"/' \
-	  -e 's/^layers = .*/layers = [$(subst $(eval) ,$(comma) ,$(patsubst %,"%",$(FROZEN_LAYERS_ALL)))]/' \
-	  signoff/sf_slice_eco.toml > build/frozen_layers/sf_slice_eco_layers.toml
-	-$(SIGNOFF) run build/frozen_layers/sf_slice_eco_layers.toml --only frozen -j $(NUM_CORES) \
-	  --out build/signoff/frozen_layers
-	$(PYTHON_EXE) scripts/frozen_layers.py build/signoff/frozen_layers/report.json $(FROZEN_LAYERS_ALL) \
-	  | tee $(PATCH_REPORTS)/frozen_layers.txt
-
 
 clean:
 	rm -rf $(FLOW_WORK) $(PLATFORM_COPY)

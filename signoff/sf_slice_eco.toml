@@ -1,3 +1,5 @@
+# The spare-cell patch of ECC_LAST on release 1.1.1's base. It runs at commit
+# a4a21fc (make signoff there). This tree no longer builds its inputs.
 include = "signoff/sf_slice.limits.toml"
 name = "sf_slice_eco"
 design = "build/eco/src/design.json"       # the frozen design with the patches of eco/, from make eco-src
@@ -55,7 +57,7 @@ reason = "the raw cfg_clk-domain reset into its reset synchronizer"
 scheme = "qualified"
 from = ["u_regs.hold_rdata"]
 to = ["u_cfg_port.cfg_rdata"]
-reason = "read data held stable while the acknowledge level is high, taken when the synchronized acknowledge arrives"
+reason = "read data held while the acknowledge level is high and taken when the synchronized acknowledge arrives, except where a clk-domain reset meets an access: this patched release 1.1.1 port reloads it in reset, which the laid-out release 1.2 mends"
 
 [[crossing]]
 scheme = "qualified"
