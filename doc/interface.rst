@@ -49,7 +49,9 @@ Port                   Dir    Width  Clock       Meaning
 ``cfg_ack`` and ``cfg_rdata`` come straight from flops. ``req_ready``,
 ``rsp_valid`` and ``binv_valid`` are also forced low while ``rst_n`` is low, and
 ``cfg_ack`` while ``cfg_rst_n`` is low, so that no transfer completes in the
-cycles before the synchronized reset arrives.
+cycles before the synchronized reset arrives. ``cfg_ack`` is also forced low
+while ``rst_n`` is low, and it is low at the first four ``cfg_clk`` edges after
+``rst_n`` rises.
 
 Line address
 ------------
@@ -103,8 +105,9 @@ an uncorrectable word                                             read-unique al
 - Without contention the response is sampled by the home node at E6, six cycles
   after acceptance. The requirement allows seven.
 
-Responses to one line leave in request order. Responses of the two banks may
-pass each other, and the ID tells them apart.
+Responses to one line leave in request order. Responses of one bank leave in
+acceptance order. Responses of the two banks may pass each other, and the ID
+tells them apart.
 
 Back-invalidation channel
 -------------------------
@@ -135,14 +138,14 @@ The registers live in the clk domain. An access is a four-phase handshake on
 
 1. The requester sets ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` and raises
    ``cfg_req``. They must stay stable until ``cfg_ack`` is high.
-2. The slice captures them, performs the access once in the clk domain and raises
+2. The slice captures them, performs the access in the clk domain and raises
    ``cfg_ack`` with ``cfg_rdata`` holding the addressed register's value as read
    in the access cycle, before a write takes effect. This holds for writes too.
 3. The requester drops ``cfg_req``.
 4. The slice drops ``cfg_ack`` once the clk side has seen the request fall. The
    next access may raise ``cfg_req`` after that.
 
-``cfg_rdata`` keeps its value outside an acknowledge. An access takes about six
+``cfg_rdata`` changes only as ``cfg_ack`` rises. An access takes about six
 ``cfg_clk`` cycles plus two ``clk`` synchronizer stages each way.
 
 ====  =================  ======  ========================================================
@@ -200,7 +203,8 @@ Bits     Field             Meaning
 
 Each error sets valid and replaces kind, bank, row and pair. When several words
 fail in one cycle the uncorrectable one wins, then the lower bank, then the
-lower pair. An error reaches ECC_LAST at E5 of the read that found it, which for
+lower pair. They make one record, so they never set overwritten among
+themselves. An error reaches ECC_LAST at E5 of the read that found it, which for
 a request is five cycles after acceptance and one cycle before the home node
 samples the response.
 
@@ -213,7 +217,7 @@ and overwritten 0.
 
 ECC_INJECT: bits 5:0 first bit position in the 64-bit stored word, bits 13:8
 second position, bit 16 two bits (flip the second position too), bit 20 bank,
-bit 31 arm. While armed, the next array write slot of that bank flips those bits
+bit 31 arm. With both positions equal, that bit flips once. While armed, the next array write slot of that bank flips those bits
 in every word that it writes (request update, drain step, scrub or
 initialization write), and arm clears at that write. The flip is applied after
 encoding, so positions 56 to 63 flip check bits. The other fields keep their
@@ -229,7 +233,8 @@ Way enables
 
 A write to WAY_ENABLE is accepted only if it changes at most one bit, no walk is
 running and at least one bit stays set. Otherwise it is ignored and sets
-STATUS.rejected. A write that changes nothing is accepted and does nothing.
+STATUS.rejected. While no walk runs, a write that changes nothing is accepted
+and does nothing.
 
 - Clearing bit p starts a drain of pair p in both banks. The pair is no longer
   allocated at once. Lookups still see its entries until the drain has passed
@@ -254,13 +259,22 @@ A clk-domain reset (``rst_n`` low) empties the queues, the pipeline, the respons
 FIFO and the back-invalidation table, drops accepted requests without a response,
 sets every way pair enabled, clears the counters and STATUS, and reruns the
 initialization walk on every pair (256 cycles). ``req_ready`` and ``binv_valid``
-stay low until the walk ends. The register port answers nothing while the clk
-domain is in reset. A cfg access pending at that time is performed after it,
-and a write caught by the reset can therefore be performed twice, which is
-harmless because every register write is idempotent. A WAY_ENABLE write that
-lands while the initialization walk runs is rejected. A read caught by the
-reset returns the register's value after the reset (WAY_ENABLE reads all ones),
-never the held value of an earlier access.
+stay low until the walk ends.
+
+The register port answers nothing while the clk domain is in reset. ``cfg_ack``
+falls as soon as ``rst_n`` falls, and it is low at every ``cfg_clk`` edge while
+``rst_n`` is low and at the first four edges after it rises. An access whose
+acknowledge the requester has not sampled when the reset arrives is performed
+after the reset and answered with the register's value after it, so a read
+caught by the reset returns that value (WAY_ENABLE reads all ones). An
+acknowledge that rose less than a ``cfg_clk`` cycle before ``rst_n`` fell is
+withdrawn unseen, as a pulse shorter than a cycle. ``cfg_rdata`` may then have
+changed with it, and the access is answered again after the reset. A write
+caught by the reset can be performed both before and after it, which is harmless
+because every register write is idempotent. The same holds for an acknowledged
+write whose ``cfg_req`` is still high when the reset arrives, but that access is
+not answered again. A WAY_ENABLE write that lands while the initialization walk
+runs is rejected.
 
 A cfg-domain reset (``cfg_rst_n`` low) clears the register-port handshake only.
 The way enables, counters and any walk keep going. An access caught by it is
@@ -316,6 +330,9 @@ Integration rules
   requester.
 - Every way pair's arrays are powered before ``rst_n`` is released, because a
   clk-domain reset enables and initializes every pair.
+- Both clocks run while their resets are low. At power-up ``cfg_clk`` runs for
+  at least two cycles while ``cfg_rst_n`` is low, before either reset is
+  released.
 - A clk-domain reset forgets every entry. Before ``rst_n`` is released, the
   clusters must hold no line of this slice and every earlier back-invalidation
   must have been acknowledged or cancelled. An acknowledge of a back-invalidation

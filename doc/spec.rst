@@ -47,12 +47,12 @@ macros. At 53% utilization and 1.4:1 it gives a core of 193.050 x 137.700 um
 (26,583 um2) and a die of 197.127 x 141.893 um (27,971 um2). A later RTL change
 needs a reason from a report, a review or a failing test.
 
-The freeze was lifted once, for release 1.2, to make ECC_LAST clearable with
-an overwritten bit (design review, finding 26). The frozen RTL and bench stay
-as they are, so that make still builds release 1.1.1. The change is a pair
-of patches in ``eco/``, which ``make eco-src`` applies to a copy of the
-sources, and the block is changed in the metal layers alone from spare cells
-on the base layers of release 1.1.1 (section Spare cells).
+The freeze was lifted for release 1.2, for two changes: ECC_LAST became
+clearable with an overwritten bit (design review, finding 26), and the register
+port's handling of a clk-domain reset was mended (finding 27). The second needs
+flops with an asynchronous clear, which no spare group holds, so release 1.2 is
+laid out anew from the changed RTL. Release 1.1.1 stays buildable from its own
+commit.
 
 - Line address bits 1:0 select the slice, bit 2 the bank, bits 10:3 the row and
   bits 33:11 are the tag.
@@ -219,7 +219,8 @@ health of each word.
   next one. If no such way is left, the entry becomes a victim with its presence
   as the mask. The source word is written as zero in the same slot as the
   destinations. An uncorrectable source word is left as it is and marks the drain
-  failed. A source word with no live entry is not written.
+  failed. A source word with no live entry is not written unless it was
+  corrected, and then the scrub writes it back.
 - The LFSR of each bank starts from its own seed (0xACE1 in bank 0, 0x1D0F in
   bank 1) and the start way is its low four bits, less ``WAYS`` when they reach
   it. The choice is free for verification.
@@ -251,9 +252,9 @@ and about 12 reserved, so the channel can run at one back-invalidation a cycle.
 Drain and initialization walks
 ------------------------------
 
-The walk engine holds one row cursor for each bank. A drain issues a drain read
-at each row of the bank, in row order, using the slots that requests leave
-free. The row's write follows at E7 as a pending write. With no requests a bank
+The walk engine holds one row cursor for each bank. Both walks take the rows in
+order from row 0. A drain issues a drain read at each row of the bank, using
+the slots that requests leave free. The row's write follows at E7 as a pending write. With no requests a bank
 takes 256 read slots and at most 256 write slots, so the back-invalidation
 channel is the bound: a full filter has 1,024 victims, about 1,100 cycles against
 2,000. The walk ends when both cursors have passed row 255 and the last step's
@@ -274,18 +275,28 @@ Clocks, resets and modes
 - Uncertainty is 33 ps setup on clk, 150 ps setup on cfg_clk and 10 ps hold on
   both, in both modes.
 - Each reset is synchronized by two flops in its own domain that clear at once
-  and release on the clock. Other flops have a synchronous reset, because ASAP7's
-  scan flops have no asynchronous one. The handshake outputs ``req_ready``,
-  ``rsp_valid``, ``binv_valid`` and ``cfg_ack`` are ANDed with their raw reset, so
-  they fall as soon as it asserts.
+  and release on the clock. ``rst_n`` also has a three-flop synchronizer on
+  ``cfg_clk``, the register port's view of the clk-domain reset. Other flops
+  have a synchronous reset, because ASAP7's scan flops have no asynchronous one.
+  The handshake outputs ``req_ready``, ``rsp_valid``, ``binv_valid`` and
+  ``cfg_ack`` are ANDed with their raw reset, so they fall as soon as it
+  asserts. ``cfg_ack`` is also ANDed with the cfg side's view of ``rst_n``.
 - Each macro's clock passes an ICG whose enable is its pair's clocked state and
   whose test enable is ``scan_en``.
 
 A clk-domain reset alone empties the queues, pipeline, response FIFO and table,
 drops accepted requests, enables every pair and reruns the initialization walk.
-The register values held in the clk domain are reset too, but the held read data
-is not, so an access caught by the reset never returns a reset value. A
-cfg-domain reset alone clears only the cfg side of the handshake.
+The register values held in the clk domain are reset too. The clk side
+performs no register access in reset, so the held read data keeps its value
+while the cfg side may take it. The cfg side gives no acknowledge while its view
+of the clk-domain reset is asserted, and it drops one that the requester has
+not yet sampled. That access stays pending and is performed again after the
+reset, so a read caught by the reset returns the value after it. The view's
+third flop makes sure that the acknowledge synchronizer has sampled the level
+after the reset cleared it, however short the reset, so no acknowledge from
+before the reset answers an access. A flag remembers an acknowledge that the
+requester has seen, so that a repeated level is never answered. A cfg-domain
+reset alone clears only the cfg side of the handshake.
 
 Crossings
 ---------
@@ -296,8 +307,8 @@ Signal                                     Scheme            Note
 request level, cfg_clk to clk              synchronizer      two flops
 acknowledge level, clk to cfg_clk          synchronizer      two flops
 captured address, write flag and data      qualified         stable while the request level is high
-held read data, clk to cfg_clk             qualified         captured on the synchronized acknowledge
-``rst_n``, ``cfg_rst_n``                   reset             to their own synchronizers and the output ANDs
+held read data, clk to cfg_clk             qualified         loaded only outside a clk-domain reset, held while the acknowledge level is high, taken on the synchronized acknowledge while the cfg side's view of the reset is released
+``rst_n``, ``cfg_rst_n``                   reset             to their own synchronizers and the output ANDs; ``rst_n`` also to the three-flop synchronizer on ``cfg_clk``
 =========================================  ================  ===================================================
 
 Floorplan
@@ -452,17 +463,18 @@ group. Spares that a fix has taken are listed in the check and are exempt
 from the tie, output and dont_touch rules. After a fix the check also reports
 how far the farthest free point lies from a complete unused group.
 
-Release 1.2 takes eight spares of groups ``c0_r4`` and ``c1_r4`` for
-ECC_LAST's clear and overwritten bit. The integration notes (section Spare
-cells) list the cells used and left and the masks that the patch changes. The spare flops belong to no
-scan chain, and the check's chain item leaves them out by name.
+Release 1.2 is laid out anew, so every spare group is complete and unused.
 
 Clocking
 --------
 
-The clock enters at the southwest corner. A trunk on M6 and M7 with double
-width and spacing runs to the die centre and an H-tree feeds the channels, the
-centre band and the east strip. The SRAM clock pins are sinks of the register
+The clock enters at the southwest corner, and an H-tree feeds the channels,
+the centre band and the east strip. The net from the ``clk`` pin and the nets
+driven by the tree's first three buffer levels (``clkbuf_0`` to ``clkbuf_2``)
+carry a non-default rule of double spacing on M4 to M7 at minimum width, because the
+layers' width tables allow no wider wire. The detailed router routes them to
+that rule and ends with no violation. The sign-off DRC checks the deck's own
+spacing, not the doubled one. The SRAM clock pins are sinks of the register
 tree. Insertion must stay under 350 ps and skew under 80 ps at the slow corner,
 SRAM pins included. Macro inputs need 50 ps of hold at every corner plus the 10%
 derate of their typical-only view, so the macros are clocked about 30 ps ahead
@@ -587,14 +599,7 @@ Verification
 Known weaknesses
 ----------------
 
-- The release 1.2 patch changes M5 and M6 as well as M1 to M4 and their vias.
-  The router rewrites every net with a non-default rule, and the only setting
-  that routed clean lifts the clock trunks' rules for the routing, so their
-  wires are written at the default width (run record "Release 1.2 candidate:
-  the ECC_LAST patch from spare cells").
-- ECC_LAST's overwritten flop is a spare flop on no scan chain, so scan cannot
-  load or observe it.
-- In the patched RTL, ``last_overwritten`` is only ever set while
+- ``last_overwritten`` is only ever set while
   ``last_valid`` is, so the term ``last_overwritten`` in its next state is
   redundant and a mutant that drops it cannot be caught by any test.
 - Hold at the fast corner has +14.0 ps of slack between registers
@@ -608,13 +613,6 @@ Known weaknesses
   run"). The ECO's hold figures are the flow's own; sign-off's are the judge.
   Setup at the slow corner has +43.8 ps, after 133 cells were swapped
   to SLVT on the routed database.
-- The register port's handshake has one acknowledge level. A clk-domain reset
-  that arrives while an access is being acknowledged can make the clk side
-  perform the access again and raise the level a second time. If the cfg side
-  has already finished that access, the repeated level could answer the next
-  access with stale data. A unit simulation of the port showed this only with a
-  clk side that took two extra cycles to drop and raise its acknowledge. The RTL
-  takes none, and the bench's ``test=reset_clk`` run did not show it.
 - The Hsiao code miscorrects about half of all triple-bit errors. Only single
   and double errors are specified.
 - The bench's rate figure moves by about 0.005 between seeds, and by a similar
