@@ -5,8 +5,9 @@ The plan was reviewed against the requirements before any design work, by
 working concrete cases through it. A second reading of the plan later added five
 cases, the models and the bench found two more, and a reading of the routed
 block's flow and notes found three. Reading the release 1.0 hand-off as a top
-would take it found five more and a hold margin, and a reading of the register
-map against error-handling software found one more after release 1.1.1. Each row gives the failing case, its
+would take it found five more and a hold margin. After release 1.1.1 a
+reading of the register map against error-handling software found one more,
+and a sweep of the clk-domain reset against a register access found another. Each row gives the failing case, its
 severity, the fix now in the specification or the reason for none, and the
 bench run or flow run that covers it. Bench runs are named by their plusargs.
 
@@ -73,8 +74,12 @@ First review
      - Synchronous resets act late at the ports. ``req_ready`` still reads 1 at
        the next edge, and a reset held read data returns 0x00.
      - medium
-     - Handshake outputs ANDed with their raw reset; held read data has no reset.
-     - ``test=reset_clk``, ``test=reset_cfg``
+     - Handshake outputs ANDed with their raw reset (``cfg_ack`` also with the
+       cfg side's view of ``rst_n``, finding 27); held read data has no reset
+       and is not reloaded in reset.
+     - ``test=reset_clk`` (every handshake output low right after ``rst_n``
+       falls; a read caught by the reset returns the value after it),
+       ``test=reset_port``, ``test=reset_cfg``
    * - 8
      - The kit's macro model ORs writes, so in a four-state simulation the array
        stays unknown and the first allocation drives unknowns.
@@ -316,8 +321,8 @@ block.
        (``req_addr[7]``) (run record
        "Hold after the ECO's routing, and the release 1.1.1 run")
 
-Register map review (release 1.2)
----------------------------------
+Register port review (release 1.2)
+----------------------------------
 
 .. list-table::
    :header-rows: 1
@@ -339,13 +344,35 @@ Register map review (release 1.2)
      - ECC_LAST is RO, W0: any write clears ``valid`` and the new bit 14,
        ``overwritten``, which is set when an error is recorded while
        ``valid`` is set. An error in the clearing write's own cycle is
-       recorded as a fresh record. The RTL change is a patch in ``eco/``
-       (the RTL freeze was lifted for it alone), made in the block as a
-       metal-only ECO from spare cells on release 1.1.1's base layers
-       (interface note, section Register port; specification, section RTL
-       freeze).
+       recorded as a fresh record (interface note, section Register port;
+       specification, section RTL freeze).
      - ``test=registers`` (clearing write), ``test=ecc`` (clear and
        overwrite, a clear with nothing recorded, the same-cycle sweep),
-       ``test=reset_clk`` (reset clears both), on the patched RTL and on the
-       patched block's netlist; ``equiv`` and ``rtl`` of the release 1.2
-       run (run record "Release 1.2: the ECC_LAST patch from spare cells")
+       ``test=reset_clk`` (reset clears both), on the RTL and on the
+       netlists (``gatesim`` of the release 1.2 run)
+   * - 27
+     - ``cfg_clk`` 200 MHz, ``clk`` 900 MHz. A register write raised 9.6 ns
+       or more before ``rst_n`` falls is performed, its acknowledge level
+       crosses while the clk domain is in reset, and ``cfg_ack`` rises 3 to
+       15 ns after ``rst_n`` fell. The reset has undone the write, and the
+       request level has fallen, so it is never performed again (34 of 60
+       offsets from 0 to 22 ns). A read returns the value from before the
+       reset. Once the reset clears the acknowledge level, the held read data
+       is reloaded in every reset cycle while the cfg side may take it. The
+       bench allowed an acknowledge in the first three ``cfg_clk`` edges of a
+       clk-domain reset and the pre-reset value of a caught read.
+     - high
+     - The cfg side has its own view of ``rst_n``, a three-flop synchronizer
+       on ``cfg_clk`` that clears at once. ``cfg_ack`` is gated by it; an
+       acknowledge that the requester has not sampled when the reset arrives
+       is dropped and the access stays pending, so it is performed and
+       answered after the reset. A flag keeps an acknowledged access from
+       being answered again. The clk side performs no access in reset
+       (interface note, section Resets; specification, section Clocks,
+       resets and modes).
+     - ``test=reset_port`` (ECC_INJECT writes, WAY_ENABLE reads and
+       WAY_ENABLE writes at 60 offsets each; a requester that holds
+       ``cfg_req`` through a reset after its acknowledge), the bench-wide
+       checks of ``cfg_ack`` while ``rst_n`` is low and at the first four
+       edges after it, and of one acknowledge an access; fails on the
+       unmended port

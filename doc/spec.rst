@@ -599,6 +599,16 @@ Verification
 Known weaknesses
 ----------------
 
+- The register port's handling of a clk-domain reset relies on ``clk``
+  running at its rated rate while ``rst_n`` is low (integration rule). With
+  ``clk`` stopped during a short reset, the acknowledge level would not be
+  cleared and a read caught by the reset could be answered with the value
+  from before it.
+- In the register port, the term ``!req_level`` in the clear of
+  ``ack_raised`` is redundant at the rated clocks: ``clk_ready`` clears at
+  once when ``rst_n`` falls, before ``ack_seen`` can fall while ``req_level``
+  is high, and otherwise ``ack_level`` stays high until the request falls. A
+  mutant that holds the term at 1 cannot be caught by any test.
 - ``last_overwritten`` is only ever set while
   ``last_valid`` is, so the term ``last_overwritten`` in its next state is
   redundant and a mutant that drops it cannot be caught by any test.

@@ -3,8 +3,10 @@ Release 1.2 candidate: the ECC_LAST patch from spare cells
 
 This record covers the development run of the metal-only ECO that makes
 ECC_LAST clearable, with an overwritten bit (design review, finding 26). It
-is not the release run. The release run, a clean clone of the release commit
-with an empty build folder, has not been made yet.
+is not a release run, and the patch was not released: release 1.2 also mends
+the register port's clk-domain reset (finding 27), which needs flops with an
+asynchronous clear that no spare group holds, so release 1.2 was laid out anew
+(run record "Release 1.2"). The patch's scripts run at commit a4a21fc.
 
 Base
 ----
