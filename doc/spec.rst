@@ -469,13 +469,19 @@ Clocking
 --------
 
 The clock enters at the southwest corner, and an H-tree feeds the channels,
-the centre band and the east strip. The net from the ``clk`` pin and the nets
-driven by the tree's first three buffer levels (``clkbuf_0`` to ``clkbuf_2``)
-carry a non-default rule of double spacing on M4 to M7 at minimum width, because the
-layers' width tables allow no wider wire. The detailed router routes them to
-that rule and ends with no violation. The sign-off DRC checks the deck's own
-spacing, not the doubled one. The SRAM clock pins are sinks of the register
-tree. Insertion must stay under 350 ps and skew under 80 ps at the slow corner,
+the centre band and the east strip. Fourteen clock nets carry a non-default
+rule. The net from the ``clk`` pin and the nets driven by the first three
+buffer levels of both trees (``clkbuf_0`` to ``clkbuf_2``), 11 in all, take
+the route preparation's ``clock_trunk`` rule, double spacing on M4 to M7
+at minimum width, because the layers' width tables allow no wider wire. Three
+root nets of the tree builder (``cfg_clk`` among them) keep its own
+double-spacing rule. In release 1.2 their wires lie on M2 to M5, and two of
+them reach M6. The detailed router and
+the ECO's incremental routing route them to their rules and end with no
+violation. The sign-off routing and DRC checks hold them to the deck's own
+spacing, not the doubled one.
+
+The SRAM clock pins are sinks of the register tree. Insertion must stay under 350 ps and skew under 80 ps at the slow corner,
 SRAM pins included. Macro inputs need 50 ps of hold at every corner plus the 10%
 derate of their typical-only view, so the macros are clocked about 30 ps ahead
 of their channel registers, which also helps the read path.
@@ -612,29 +618,28 @@ Known weaknesses
 - ``last_overwritten`` is only ever set while
   ``last_valid`` is, so the term ``last_overwritten`` in its next state is
   redundant and a mutant that drops it cannot be caught by any test.
-- Hold at the fast corner has +14.0 ps of slack between registers
-  and +14.1 ps from the nearest input port (``req_addr[7]``, input delay 0)
-  in release 1.1.1. Flat timing at a top level can
+- Hold at the fast corner has +14.0 ps of slack from the nearest input port
+  (``cfg_wdata[8]``, input delay 0) and +14.1 ps between registers in
+  release 1.2. Flat timing at a top level can
   read hold inside a block 4 to 6 ps worse than the block alone, which the
   +10 ps that the block keeps on every hold path at FF is for. The ECO gets
   there in two rounds, the second on the parasitics of the first's routing,
   with the input budgets referenced at the fast corner as sign-off references
   them (run record "Hold after the ECO's routing, and the release 1.1.1
   run"). The ECO's hold figures are the flow's own; sign-off's are the judge.
-  Setup at the slow corner has +43.8 ps, after 133 cells were swapped
-  to SLVT on the routed database.
+  Setup at the slow corner has +38.4 ps in release 1.2, after 151 cells were
+  swapped to SLVT on the routed database; the swap stage stops once no
+  endpoint is under 30 ps.
 - The Hsiao code miscorrects about half of all triple-bit errors. Only single
   and double errors are specified.
 - The bench's rate figure moves by about 0.005 between seeds, and by a similar
   amount between functionally identical builds of the same seed.
-- The ECO keeps the routed wires, but only after retries. In the release
-  1.1.1 run round 1's first try stopped on a kept pin without an access point
-  (DRT-1231, ``bank0_pair4.u_way_pair.data_e3[18]/SE``, as in release 1.1) and
-  the second left 9 shorts on M2 between kept nets and new hold-buffer nets,
-  which the router does not move. The third try, which also routed the nets of
-  those markers again, routed clean. Round 2 left one short between a kept
-  scan net and a new endpoint net at the same flop, and its second try routed
-  clean. The stage took 70 minutes.
+- The ECO keeps the routed wires, but only after retries. In the release 1.2
+  run round 1's first try left 3 violations against kept wires after 19
+  minutes of detailed routing, and the second, which also routed the nets of
+  those markers again, routed clean. Round 2 routed clean on its first try.
+  The stage took 56 minutes. In release 1.1.1 round 1 needed three tries
+  (one stopped on a pin without an access point, DRT-1231) and round 2 two.
 - To raise the input budgets' hold to sign-off's reference at the fast corner,
   the ECO and swap stages reference the inputs' minimum delays again with
   ``-add_delay``. OpenSTA keeps one reference pin for a port's delays of one

@@ -10,58 +10,48 @@ plan was withdrawn.
 
 ![routed layout](runs/sf_slice_routed.png)
 
-**Status: release 1.1.1, signed off.** `make signoff SIGNOFF_ARGS=--record` of
-commit 258d621, run in a clean clone that started with an empty build folder,
-gave SIGNOFF PASS from `signoff run` (version 1.6d) with 28 checks passed, the
-`die_area_um2` goal of the fixed outline among them (lock, frozen, antenna,
-rebuilt, levels and record not applicable), and every one of the project's own
-scripts passed. Its ECO finished incrementally in two hold rounds, and hold at
-FF is +14.0 ps, at least +10 ps on every path, ports included. `signoff run
---release` on the same database, compared with that record, also gave SIGNOFF PASS, with 29 checks passed (record 20 of 20) and
-nothing open,
-and `make views` passed with the model comparison and pin-order check. The
-lock, which a clone outside the project's own folder cannot see, was compared
-in a run of its own from the checkout (`--only lock`) and passed. The RTL is
-frozen at WAYS = 10 (RTL as of commit 0a6becb). Release 1.1.1 stays buildable
-from its own commit, and from this tree with `make base` or `make
-signoff-frozen`.
-
-**Release 1.2 is a candidate, not yet released.** It changes ECC_LAST (a
-write clears it, and bit 14 tells that a record was overwritten) by a
-metal-only ECO from spare cells on release 1.1.1's base layers. A development
-run of `make signoff` on this tree gave SIGNOFF PASS for the patched block
-(30 checks passed, frozen and equiv among them), but its release run, from a
-clean clone with an empty build folder, and its views have not been made
-(section "Release 1.2 (candidate)").
+**Status: release 1.2, signed off.** Release 1.2 is commit **6641a05**. Its
+`make signoff SIGNOFF_ARGS=--record`, run in a clean clone that started with an
+empty build folder, gave SIGNOFF PASS from `signoff run` (version 1.6d) with 28
+checks passed, the `die_area_um2` goal of the fixed outline among them (lock,
+frozen, antenna, rebuilt, levels and record not applicable), and every one of
+the project's own scripts passed. `signoff run --release` on the same database,
+compared with that record, also gave SIGNOFF PASS, with 29 checks passed
+(record 20 of 20) and nothing open, and `make views` passed with the model
+comparison and pin-order check. The lock, which a clone outside the project's
+own folder cannot see, was compared in a run of its own from the checkout
+(`--only lock`) and passed. Release 1.2 makes ECC_LAST clearable and mends the
+register port's handling of a clk-domain reset, and the block was laid out anew
+for it (section "Release 1.2"). The commits after 6641a05 add documents and
+records only.
 
 ## Targets and results
 
 Routed timing is extracted. The macro has a typical timing view only, so every
-figure through it is an estimate. The figures are those of release 1.1.1
-(`make signoff` of 258d621, run record "Hold after the ECO's routing, and the
-release 1.1.1 run").
+figure through it is an estimate. The figures are those of release 1.2
+(`make signoff` of 6641a05, release record "Release 1.2").
 
 | Target (requirements) | Limit | Measured | Source |
 |---|---|---|---|
-| Clock | 900 MHz at SS, 0.63 V, 100 C | setup and hold met in both modes at every corner: worst setup +43.8 ps (func, SS), worst hold +14.0 ps (FF), +14.1 ps from a port | `signoff` slack; the port figure from a scratch timing session on its database and FF parasitics |
+| Clock | 900 MHz at SS, 0.63 V, 100 C | setup and hold met in both modes at every corner: worst setup +38.4 ps (func, SS), worst hold +14.0 ps (FF, from `cfg_wdata[8]`), +14.1 ps between registers | `signoff` slack and its FF hold report |
 | Lookup latency, uncontended | at most 7 cycles | 6 cycles | bench `test=idle` |
 | Request rate, sustained workload with a drain | at least 0.99 a cycle | 0.996 | bench `test=workload` |
 | Drain with no requests | at most 2,000 cycles | 1,062 | bench `test=drain_idle` |
 | Drain under the sustained workload | at most 20,000 cycles | 8,339 | bench `test=workload` |
-| Cells | about 47,000 (limit 94,000) | 56,681 synthesized, 51,624 without buffers and ties; 60,550 placed, 567 of them spare cells | `signoff` size, structure |
+| Cells | about 47,000 (limit 94,000) | 56,509 synthesized, 51,139 without buffers and ties; 60,213 placed, 567 of them spare cells | `signoff` size, structure |
 | Ways | 10 to 14 | 10 (nearest 47,000 cells) | synthesis at 10, 12 and 14 ways |
 | Outline | rectangle 1.4:1 at 53%; die area at most 27,971 um2 (locked limits) | fixed in the flow (`DIE_AREA`, `CORE_AREA`): die 197.127 x 141.893 um, 27,970.9 um2; core 193.050 x 137.700 um (1.40:1), 53.1% of it filled by the synthesized netlist | `signoff` goals, floorplan check |
 | Pins | edges as given | every interface on its edge, contiguous, in the interface list's order, every bus from bit 0 up; every signal pin on one buffer within 4.0 um | floorplan check, views check |
 | Line and branch coverage | at least 90% | 100% and 99.2% | `signoff` coverage |
-| Mutants caught | 85% of all, 70% of control | 30 of 30, and 20 of 20 control mutants, with one more proved equivalent by `signoff` | `signoff` mutants |
-| Clock insertion and skew, SRAM pins included | 350 ps, 80 ps | 295.3 ps and 69.8 ps, extracted | clock report on the final database |
-| SLVT share | at most 25% | 2.0% (1,211 of 60,479 cells) | clock report on the final database |
-| Static IR drop | 2% a rail | 1.02% VDD, 0.98% VSS (7.2 mV) | `signoff` ir |
-| Slew and capacitance | Liberty's 320 ps and 23 fF | 0 pins over; worst 290 ps (FF) and 12.5 fF (FF) | `signoff` electrical |
+| Mutants caught | 85% of all, 70% of control | 29 of 30 (the survivor is a redundant term of the register port, specification, section Known weaknesses), and 20 of 20 control mutants, with one more proved equivalent by `signoff` | `signoff` mutants |
+| Clock insertion and skew, SRAM pins included | 350 ps, 80 ps | 296.3 ps and 76.0 ps, extracted | clock report on the final database |
+| SLVT share | at most 25% | 2.0% (1,223 of 60,138 cells) | clock report on the final database |
+| Static IR drop | 2% a rail | 1.20% VDD (8.4 mV), 1.15% VSS (8.1 mV) | `signoff` ir |
+| Slew and capacitance | Liberty's 320 ps and 23 fF | 0 pins over; worst 292 ps (FF) and 13.1 fF (FF) | `signoff` electrical |
 | DRC, LVS | clean | pass (DRC on a sample of windows, stock-rule markers aside; LVS traces metal to the cells' pins, no device deck in the kit) | `signoff` drc, lvs |
 | Antennas | clean | N/A, the kit has no antenna rules | `signoff` antenna |
-| Power on the workload | reported | 81.8 mW at TT, 55.8 mW of it the macros at 3 mW each (estimate) | `signoff` power |
-| Hand-off views | GDS, LEF, netlist, SPEF, SDC by mode, Liberty at slow and fast | all written; the four timing models are no more optimistic than the block's own timing (worst excess 0.0 ps), every signal input at most 1.38 fF, pins in order; the views check passed | `make views` |
+| Power on the workload | reported | 81.9 mW at TT, 55.8 mW of it the macros at 3 mW each (estimate) | `signoff` power |
+| Hand-off views | GDS, LEF, netlist, SPEF, SDC by mode, Liberty at slow and fast | all written; the four timing models are no more optimistic than the block's own timing (worst excess 0.0 ps), every signal input at most 1.36 fF, pins in order; the views check passed | `make views` |
 
 ## What is closed and what is open
 
@@ -74,9 +64,9 @@ Closed at this commit:
   with every finding and its covering run (doc/).
 - Two Murphi models of the message protocol and of the bank pipeline
   (`make model`), with a failing variant for each rule they guard.
-- RTL of every unit at full size, ten ways, frozen; a self-checking bench with
-  a transaction-level reference model, and every run passes with the figures
-  above.
+- RTL of every unit at full size, ten ways, frozen but for the two changes of
+  release 1.2; a self-checking bench with a transaction-level reference model,
+  and every run passes with the figures above.
 - The flow to GDS on the fixed outline, with the project's own pin plan, port
   buffers, floorplan, grid, scan, spare cells, clock, ECO and threshold-voltage
   swap stages. The floorplan check holds the database to the outline, the pin
@@ -100,38 +90,35 @@ Closed at this commit:
 Open or listed:
 
 - Nothing is listed in `signoff/pending`.
-- The ECO keeps the routed wires, but only after retries. In the release
-  1.1.1 run its first round took three tries (the first stopped on a kept pin
-  without an access point, DRT-1231, and the second left 9 shorts against
-  kept wires) and its second round two (one short between a kept scan net and
-  a new endpoint net at the same flop); the stage took 70 minutes. Each later
-  try routes the named nets again. A variant that also routes again every
-  kept net with M1 or M2 wiring over a new cell is not in the stage.
-- Hold at FF is +14.0 ps, between registers, and +14.1 ps from the nearest
-  port (`req_addr[7]`). The ECO's second round was decided by the flow's own
-  timing with the input budgets referenced as sign-off references them; the
-  top still has to leave its own 4 to 6 ps for flat timing inside the +10 ps
-  that the block keeps. The release 1.1 documents gave its least
-  register-to-register hold as +14.7 ps; it was +13.4 ps (run record "Hold
-  after the ECO's routing, and the release 1.1.1 run").
+- The ECO keeps the routed wires, but only after retries. In the release 1.2
+  run its first round took two tries (the first left 3 violations against
+  kept wires) and its second round one; the stage took 56 minutes. Each later
+  try routes the named nets again.
+- Hold at FF is +14.0 ps, from `cfg_wdata[8]`, and +14.1 ps between
+  registers. The top still has to leave its own 4 to 6 ps for flat timing
+  inside the +10 ps that the block keeps.
+- Setup (+38.4 ps), skew (76.0 ps) and static IR drop (1.20%) have less margin
+  than in release 1.1.1 (+43.8 ps, 69.8 ps, 1.02%), all inside their limits;
+  the new placement and tree of release 1.2 are the cause (release record
+  "Release 1.2").
 - To read hold at sign-off's reference, the ECO and swap stages also move the
   inputs' maximum delays to that register, so they read input setup better
   than sign-off does (5.8 ps on `req_addr[13]`). They repair no setup.
+- The bench does not kill one mutant of the register port (the term
+  `!req_level` in the clear of `ack_raised` held at 1). The term is redundant
+  at the rated clocks, so no test can catch it; the `signoff` mutants check
+  left it a survivor (29 of 30, against a bar of 26).
 - The bench does not kill one control mutant of the walk's slot logic in bank 1
   (`'!walk_first[c]'` held at 1). `make mutant-equivalence` proves it equal to
   the RTL at every output and register. The `signoff` mutants check proved it
   equivalent in the release 1.1 and 1.1.1 runs (20 of 20 control mutants
-  caught, one more proved equivalent); sign-off runs before release 1.0 left
-  it a survivor.
+  caught, one more proved equivalent), and again in release 1.2; sign-off
+  runs before release 1.0 left it a survivor.
 - The views check compares the models with block figures that the same
   session measures, and only `make model-derate-probe` measures four ports
   independently. The models carry the block's derates, so a top that derates
   the block's instance counts them twice (pessimistic).
-- The 63 spare flops are on no scan chain. In release 1.1.1 their clocks are
-  tied low; the release 1.2 candidate clocks one of them, which holds
-  ECC_LAST's overwritten bit, so the test program cannot reach that bit.
-- Release 1.2 is not released: see its section for what is open. Its patch
-  changes M5 and M6 as well as the lower masks.
+- The 63 spare flops are on no scan chain, and their clocks are tied low.
 - Figures through the macro rest on its typical-only timing view and on 3 mW a
   macro, so they are estimates. DRC runs on a sample of 60 of 300 windows (two
   more draws, `--seed 2` and `3`, passed on the release 1.1.1 database), LVS
@@ -139,70 +126,77 @@ Open or listed:
   rules. The other known weaknesses are listed in the specification (section
   "Known weaknesses").
 
-## Release 1.2 (candidate)
+## Release 1.2
 
-Release 1.2 makes ECC_LAST clearable: it becomes RO, W0, any write clears
-`valid` and the new bit 14, `overwritten`, which is set when an error is
-recorded while `valid` is set, and an error in the clearing write's own cycle
-is recorded as a fresh record (interface note, section Register port; design
-review, finding 26). The RTL freeze was lifted for this change alone. The
-frozen RTL and bench stay as they are; the change is two patches in `eco/`,
-applied to a copy by `make eco-src`.
+Release 1.2 is commit **6641a05**. Its figures come from `make signoff
+SIGNOFF_ARGS=--record` of 6641a05 in a clean clone whose build folder started
+empty, on eight threads, then `signoff run signoff/sf_slice.toml --release`
+and `make views` on the same database (release record "Release 1.2"). The
+documents and records that describe the release were committed after it. The
+targets and the locked limits are those of release 1.0.
 
-The block is changed in the metal layers alone, on the base layers of
-release 1.1.1. `make base` builds 258d621 from its own tree and make in
-`build/base`; `make patch` applies `eco/ecc_last.tcl`, a script of named
-connections, to its final database and routes the changed nets; `make
-signoff` then signs the patched block off with `signoff/sf_slice_eco.toml`,
-which holds the same locked limits, a `[frozen]` table (base layers, ports,
-pins, pin order, outline, and the layers V4, V5, V6, M7, V7, M8, V8 and M9)
-and the patched RTL's synthesis as `files.synth`.
+What changed:
 
-![the patch](runs/sf_slice_patch.png)
+- ECC_LAST is RO, W0. Any write clears `valid` and the new bit 14,
+  `overwritten`, which is set when an error is recorded while `valid` is set;
+  an error in the clearing write's own cycle is recorded as a fresh record
+  (interface note, section Register port; design review, finding 26).
+- The register port under a clk-domain reset (finding 27). A write raised
+  9.6 ns or more before `rst_n` fell used to be acknowledged during the reset
+  and lost, and a read returned the value from before the reset. The cfg side
+  now has its own three-flop view of `rst_n`, which gates `cfg_ack`; an
+  access whose acknowledge the requester has not sampled is performed and
+  answered after the reset, an acknowledged access is never answered twice,
+  and the clk side performs no access in reset. `cfg_ack` is now low while
+  `rst_n` is low and at the first four `cfg_clk` edges after it rises
+  (interface note, section Resets). The bench's new run `test=reset_port`
+  sweeps the reset across writes and reads, and fails on the old port.
+- The mend needs flops with an asynchronous clear, which no spare group
+  holds, so the block was laid out anew from the changed RTL with release
+  1.1.1's flow; every mask changes. A metal-only patch of ECC_LAST from spare
+  cells on release 1.1.1's base layers was built and signed off in a
+  development run first, but not released (run record "Release 1.2
+  candidate: the ECC_LAST patch from spare cells"). Its scripts (`eco/`,
+  `flow/patch.tcl`, `scripts/patch_boxes.tcl`, `scripts/patch_image.py`,
+  `scripts/frozen_layers.py`, `scripts/eco_design.py` and
+  `signoff/sf_slice_eco.toml`) stay in the tree outside the build and CI, and
+  run at commit a4a21fc (`make signoff` there).
+- Documents: the interface note, specification and integration notes close
+  nine gaps (response order within a bank, a no-change WAY_ENABLE write during
+  a walk, equal injection positions, the walks' row order, one record for
+  errors of one cycle, clocks running in reset, the scrub of a corrected
+  source word, the held read data, and the clock trunk's rule as built).
 
-The figures below come from a development run of `make signoff
-SIGNOFF_ARGS=--record` in this session's build folder, not from a clean
-clone (run record "Release 1.2 candidate: the ECC_LAST patch from spare
-cells"). They are not release figures.
-
-| Figure | Release 1.1.1 (258d621) | 1.2 candidate (development run) | Cause |
+| Figure | Release 1.1.1 (258d621) | Release 1.2 (6641a05) | Cause of the change |
 |---|---|---|---|
-| Verdict | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 30 checks (frozen and equiv added) | |
-| Worst setup, func SS | +43.8 ps | +43.8 ps | |
-| Worst hold, FF | +14.0 ps | +14.0 ps | |
-| Clock insertion, skew | 295.3 ps, 69.8 ps | 295.6 ps, 69.8 ps | one more sink on a leaf net |
-| SLVT share | 2.0% | 2.0% | |
-| Static IR drop | 1.02% VDD, 0.98% VSS | 1.02% VDD | |
-| Worst slew, capacitance | 290 ps, 12.5 fF | 290 ps, 12.5 fF | |
-| Power on the workload, TT | 81.8 mW | 81.8 mW | |
-| Coverage, mutants | 100%, 99.2%; 30 of 30, 20 of 20 | 100%, 99.2%; 30 of 30, 20 of 20 | |
-| Cells added, removed, resized, moved | | 0, 0, 0, 0 | |
-| Nets routed again | | 32 (18 changed, 14 clock trunks rewritten) | |
+| Verdict | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks | |
+| Worst setup, func SS | +43.8 ps | +38.4 ps (`binv_ack` to the table's acknowledge pointer) | new placement; the swap stage stops once no endpoint is under 30 ps (151 cells swapped) |
+| Worst hold, FF | +14.0 ps (between registers) | +14.0 ps (`cfg_wdata[8]`) | |
+| Least register-to-register hold, FF | +14.0 ps | +14.1 ps | |
+| Worst hold, SS | +38.5 ps | +37.5 ps | |
+| ECO | round 1 on its third try, round 2 on its second | round 1 on its second try, round 2 on its first | |
+| Cells synthesized, placed | 56,681, 60,550 | 56,509, 60,213 | changed RTL, new placement |
+| Clock insertion, skew | 295.3 ps, 69.8 ps | 296.3 ps, 76.0 ps | new tree: 69.0 ps after the tree stage, 76.0 ps with the routed parasitics (not traced further) |
+| SLVT share | 2.0% | 2.0% (151 cells swapped) | |
+| Static IR drop | 1.02% VDD, 0.98% VSS | 1.20% VDD, 1.15% VSS | the peak lies at the same clock buffer site as before (x 48 um, y 100 um), now a leaf driver of the new tree (not traced further) |
+| Worst slew, capacitance | 290 ps, 12.5 fF | 292 ps, 13.1 fF | new placement |
+| Power on the workload, TT | 81.8 mW | 81.9 mW | |
+| Coverage | 100%, 99.2% | 100%, 99.2% | |
+| Mutants | 30 of 30; 20 of 20, one more proved equivalent | 29 of 30; 20 of 20, one more proved equivalent | a redundant term of the mended port is drawn |
+| Largest model optimism against the block | 0.0 ps | 0.0 ps | |
+| Largest signal input, slow model | 1.38 fF | 1.36 fF | |
 
-Spares used: `c0_r4` (INV, NOR2, AO22) and `c1_r4` (NOR2, NAND2, AOI21,
-AO22, SDFH). The new flop is clocked from the nearest leaf net and is on no
-scan chain.
+Setup, skew and IR drop give up margin against release 1.1.1, each inside
+its limit, for the causes in the table. The spare groups are all unused
+again (63 complete groups, the farthest free point 14.5 um from one).
 
-Masks changed: M1 to M4 with V1 to V3, and M5 and M6. V4 and V5 to M9 are
-unchanged. The target was every layer from V4 and M5 up. The router rewrites
-every net with a non-default rule; kept with their rules, the clock trunks'
-via stacks at pins lost their taper and left 7 spacing markers against the
-rails, and with the rules lifted for the routing, the only setting that
-routed clean, the trunks' wires were written at the default width, which
-changes M5 and M6.
-
-On the same development build, `signoff run --release` gave SIGNOFF PASS
-(31 checks, record 20 of 20) and `make views` passed (model optimism at most
-0.0 ps, largest signal input 1.38 fF, pins in order).
-
-Open for release 1.2: the release run from a clean clone, `signoff run
---release` and `make views` on its database, the integration notes' tables
-written again, and the comparison of two base builds' final DEFs (this
-session's base gave SHA-256 `271f40b6...24118` for `6_final.def`).
+What stays open is listed above and in the specification's known weaknesses.
+The hand-over items are those of release 1.1, with the views written from the
+release 1.2 database.
 
 ## Release 1.1.1
 
-Release 1.1.1 is commit **258d621**. It completes release 1.1's hand-off with
+Release 1.1.1 is commit **258d621**, and stays buildable from it. It completes release 1.1's hand-off with
 the hold margin that a top's flat timing needs: at least +10 ps on every hold
 path at FF, ports included. Its figures come from `make signoff
 SIGNOFF_ARGS=--record` of 258d621 in a clean clone whose build folder started
@@ -346,15 +340,11 @@ model` also needs the Debian package `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants through `signoff`, the four-state check, the proof of the equivalent mutant, the memory set-up check, synthesis to placement, `signoff --early`, the floorplan check and its faults, and the fast-reference faults; then the patched RTL's bench, coverage and mutants and its four-state check |
+| `make ci` | the test command: bench, coverage and mutants through `signoff`, the four-state check, the proof of the equivalent mutant, the memory set-up check, synthesis to placement, `signoff --early`, the floorplan check and its faults, and the fast-reference faults |
 | `make model` | the two Murphi models (outside CI) |
 | `make xcheck` | four-state Icarus run: no control output unknown after reset |
 | `make place` | synthesis, floorplan and placement, one database per stage |
-| `make signoff` | release 1.2: the base (`make base`), the spare-cell patch (`make patch`), the patched RTL's synthesis (`make eco-synth`), the `signoff` run of the patched block and the project's own scripts on it, with the frozen check on every layer (`make frozen-layers`) and the patch picture |
-| `make signoff-frozen` | release 1.1.1 as its own tree signed it off: the whole flow to GDS, the ECO and threshold-voltage swap stages, the full `signoff` run and the project's own scripts |
-| `make base` | release 1.1.1 built from commit 258d621's own tree and make in `build/base`, and the checksum of its final DEF |
-| `make patch` | the spare-cell patch of `eco/ecc_last.tcl` on the base's final database, then the final report and GDS |
-| `make eco-src`, `make eco-synth` | the frozen RTL and bench with the patches of `eco/` applied in a copy, and that RTL's synthesis |
+| `make signoff` | the whole flow to GDS, the ECO and threshold-voltage swap stages, the full `signoff` run and the project's own scripts (clock report, floorplan check, scan shift, four-state check, mutant proof) and the pictures |
 | `make views` | the hand-off views from the final database: GDS, LEF, Liberty for `func` and `shift` at the slow and fast corners with every port arc set to the block's own timing, netlist, SPEF, and standalone SDC for each mode, then the views check (model against block, input capacitance, pin order) |
 | `make integration-tables TABLE_RUN="..."` | the pin and input-depth tables of the integration notes, from the views |
 | `make floorplan-faults` | the floorplan check on three bad outlines, a bus out of order and two spare faults, each of which must fail (also in `make ci`) |
@@ -373,7 +363,7 @@ redone when the content of its inputs changes.
 |---|---|
 | `rtl/` | the SystemVerilog RTL, one module per file |
 | `sim/` | the project's behavioural model of `fakeram_256x64` |
-| `eco/` | release 1.2's RTL and bench patches and its spare-cell connections (`ecc_last.tcl`) |
+| `eco/` | the unreleased spare-cell patch of ECC_LAST (RTL and bench patches, connections); outside the build, it runs at commit a4a21fc |
 | `tb/` | the self-checking bench and its reference model |
 | `model/` | Murphi models of the message protocol and the bank pipeline |
 | `constraints/` | SDC for the `func` and `shift` modes, and the flow's own |
