@@ -217,11 +217,12 @@ and overwritten 0.
 
 ECC_INJECT: bits 5:0 first bit position in the 64-bit stored word, bits 13:8
 second position, bit 16 two bits (flip the second position too), bit 20 bank,
-bit 31 arm. With both positions equal, that bit flips once. While armed, the next array write slot of that bank flips those bits
-in every word that it writes (request update, drain step, scrub or
-initialization write), and arm clears at that write. The flip is applied after
-encoding, so positions 56 to 63 flip check bits. The other fields keep their
-values. A register write in the same cycle as the arm's clear wins.
+bit 31 arm. With both positions equal, that bit flips once. While armed, the
+next array write slot of that bank flips those bits in every word that it writes
+(request update, drain step, scrub or initialization write), and arm clears at
+that write. The flip is applied after encoding, so positions 56 to 63 flip check
+bits. The other fields keep their values. A register write in the same cycle as
+the arm's clear wins.
 
 Counting. Every read of a word of a looked-up pair is decoded. Each corrected
 word adds one to ECC_CORRECTED and each uncorrectable one to ECC_UNCORRECTABLE,

@@ -634,6 +634,13 @@ Known weaknesses
   and double errors are specified.
 - The bench's rate figure moves by about 0.005 between seeds, and by a similar
   amount between functionally identical builds of the same seed.
+- The bench's check that ``cfg_ack`` does not fall while ``cfg_req`` is high
+  is off for 1,000 cycles after each clk-domain reset, so it is off through
+  the reset sweeps of ``test=reset_port``, whose points each check their own
+  answer instead. The sweeps also fail if no caught access is answered at the
+  fifth ``cfg_clk`` edge after the release, which the interface does not
+  require, so that the four-edge check is seen to act. The ``clk`` phase at
+  each raised ``cfg_req`` is not set and drifts across a sweep.
 - The ECO keeps the routed wires, but only after retries. In the release 1.2
   run round 1's first try left 3 violations against kept wires after 19
   minutes of detailed routing, and the second, which also routed the nets of

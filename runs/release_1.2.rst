@@ -129,6 +129,27 @@ the flow changed.
   Known weaknesses), and no test can catch it.
 - Cells: 56,509 synthesized (56,681), 60,213 placed (60,550).
 
+The bench's new checks
+----------------------
+
+The register-port checks were written from the interface note apart from the
+RTL and were seen to fail on three ports, each in a scratch copy:
+
+- the port of release 1.1.1: ``test=reset_port`` failed with 397 errors, the
+  first ``cfg_ack is high while rst_n is low`` and ``ECC_INJECT reads 00000000
+  after a write caught by rst_n 9.62 ns after cfg_req, expected 00002b1d``; 34
+  of 60 writes were lost and 33 of 60 reads returned the value from before the
+  reset;
+- the mended port with its view of ``rst_n`` released after two edges:
+  ``cfg_ack is high at cfg_clk edge 4 after the rst_n release`` (20 errors);
+- the mended port without its answered flag: ``cfg_ack rose again in an access
+  to word 5 (and word 0) that the requester had seen acknowledged``.
+
+The read caught by the reset in ``test=reset_clk``, now held to the value after
+the reset alone, comes 2.9 ns after ``cfg_req``, before the clk side performs
+it, so it passed on the old port too; the read sweep of ``test=reset_port`` is
+the case that fails there.
+
 The ECO
 -------
 
