@@ -165,8 +165,12 @@ Not run or not closed
 ---------------------
 
 - Antennas: the kit has no antenna rules, so nothing was checked.
-- DRC ran on 60 of the die's 300 windows in the release run. LVS traces
-  metal and vias to the cells' pins; the kit has no device deck.
+- DRC ran on 60 of the die's 300 windows in the release run. Two more draws
+  on the same database, ``signoff run --only drc --seed 2`` and ``--seed 3``
+  with their own ``--out``, passed too (``PASS drc 3 of 3 items``, 30,461 and
+  32,328 stock-rule markers not judged); the draws can share windows, and the
+  rest of the die was not checked. LVS traces metal and vias to the cells'
+  pins; the kit has no device deck.
 - The lock is compared only from the project's checkout; the clean clone has
   no lock beside it, so its runs list the lock as not applicable.
 - The spare-cell patch of ECC_LAST on release 1.1.1's base (run record

@@ -121,7 +121,7 @@ Open or listed:
 - The 63 spare flops are on no scan chain, and their clocks are tied low.
 - Figures through the macro rest on its typical-only timing view and on 3 mW a
   macro, so they are estimates. DRC runs on a sample of 60 of 300 windows (two
-  more draws, `--seed 2` and `3`, passed on the release 1.1.1 database), LVS
+  more draws, `--seed 2` and `3`, passed on the release 1.2 database), LVS
   traces metal only (the kit has no device deck), and the kit has no antenna
   rules. The other known weaknesses are listed in the specification (section
   "Known weaknesses").
