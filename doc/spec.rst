@@ -253,13 +253,13 @@ Drain and initialization walks
 ------------------------------
 
 The walk engine holds one row cursor for each bank. Both walks take the rows in
-order from row 0. A drain issues a drain read at each row of the bank, using
-the slots that requests leave free. The row's write follows at E7 as a pending write. With no requests a bank
-takes 256 read slots and at most 256 write slots, so the back-invalidation
-channel is the bound: a full filter has 1,024 victims, about 1,100 cycles against
-2,000. The walk ends when both cursors have passed row 255 and the last step's
-write has been sampled. The pair then becomes disabled, or failed if an
-uncorrectable word was left.
+order from row 0. A drain issues a drain read at each row of the bank, using the
+slots that requests leave free. The row's write follows at E7 as a pending
+write. With no requests a bank takes 256 read slots and at most 256 write slots,
+so the back-invalidation channel is the bound: a full filter has 1,024 victims,
+about 1,100 cycles against 2,000. The walk ends when both cursors have passed
+row 255 and the last step's write has been sampled. The pair then becomes
+disabled, or failed if an uncorrectable word was left.
 
 An initialization walk writes zero words into the pair at each row, one slot a
 row, in the walk's slots. After a clk-domain reset the same walk writes every
@@ -468,23 +468,23 @@ Release 1.2 is laid out anew, so every spare group is complete and unused.
 Clocking
 --------
 
-The clock enters at the southwest corner, and an H-tree feeds the channels,
-the centre band and the east strip. Fourteen clock nets carry a non-default
-rule. The net from the ``clk`` pin and the nets driven by the first three
-buffer levels of both trees (``clkbuf_0`` to ``clkbuf_2``), 11 in all, take
-the route preparation's ``clock_trunk`` rule, double spacing on M4 to M7
-at minimum width, because the layers' width tables allow no wider wire. Three
-root nets of the tree builder (``cfg_clk`` among them) keep its own
-double-spacing rule. In release 1.2 their wires lie on M2 to M5, and two of
-them reach M6. The detailed router and
-the ECO's incremental routing route them to their rules and end with no
-violation. The sign-off routing and DRC checks hold them to the deck's own
+The clock enters at the southwest corner, and an H-tree feeds the channels, the
+centre band and the east strip. Fourteen clock nets carry a non-default rule.
+The net from the ``clk`` pin and the nets driven by the first three buffer
+levels of both trees (``clkbuf_0`` to ``clkbuf_2``), 11 in all, take the route
+preparation's ``clock_trunk`` rule, double spacing on M4 to M7 at minimum width,
+because the layers' width tables allow no wider wire. Three root nets of the
+tree builder (``cfg_clk`` among them) keep its own double-spacing rule. In
+release 1.2 their wires lie on M2 to M5, and two of them reach M6. The detailed
+router and the ECO's incremental routing route them to their rules and end with
+no violation. The sign-off routing and DRC checks hold them to the deck's own
 spacing, not the doubled one.
 
-The SRAM clock pins are sinks of the register tree. Insertion must stay under 350 ps and skew under 80 ps at the slow corner,
-SRAM pins included. Macro inputs need 50 ps of hold at every corner plus the 10%
-derate of their typical-only view, so the macros are clocked about 30 ps ahead
-of their channel registers, which also helps the read path.
+The SRAM clock pins are sinks of the register tree. Insertion must stay under
+350 ps and skew under 80 ps at the slow corner, SRAM pins included. Macro inputs
+need 50 ps of hold at every corner plus the 10% derate of their typical-only
+view, so the macros are clocked about 30 ps ahead of their channel registers,
+which also helps the read path.
 
 Timing budget
 -------------
