@@ -369,7 +369,7 @@ redone when the content of its inputs changes.
 | `constraints/` | SDC for the `func` and `shift` modes, and the flow's own |
 | `flow/` | ORFS configuration and the project's hooks, the ECO and threshold-voltage swap stages among them |
 | `scripts/`, `checks/` | flow scripts and the project's own checks |
-| `signoff/` | the locked limits, the sign-off configuration and the open items |
+| `signoff/` | the locked limits, the sign-off configuration, the open items, and the configuration of the unreleased spare-cell patch (`sf_slice_eco.toml`, outside the build) |
 | `doc/` | specification, interface note, integration notes, design review |
 | `runs/` | run table, run records, sign-off record, worst paths and layout pictures |
 | `tests/cases/` | planted faults and mutants that the project's own checks must catch |
