@@ -4,7 +4,7 @@
 # cfg_ack on cfg_rst_n), so every path from them is bounded by one period of
 # its own clock instead of being timed against a clock edge. rst_n also clears
 # the register port's view of the clk-domain reset on the cfg_clk side, which
-# forces cfg_ack low at once.
+# stops a new acknowledge at once.
 set clk_period [get_property [get_clocks clk] period]
 set cfg_period [get_property [get_clocks cfg_clk] period]
 

@@ -7,7 +7,8 @@ cases, the models and the bench found two more, and a reading of the routed
 block's flow and notes found three. Reading the release 1.0 hand-off as a top
 would take it found five more and a hold margin. After release 1.1.1 a
 reading of the register map against error-handling software found one more,
-and a sweep of the clk-domain reset against a register access found another. Each row gives the failing case, its
+a sweep of the clk-domain reset against a register access found another, and
+a sweep of the requester's input path against the same reset one more. Each row gives the failing case, its
 severity, the fix now in the specification or the reason for none, and the
 bench run or flow run that covers it. Bench runs are named by their plusargs.
 
@@ -74,9 +75,9 @@ First review
      - Synchronous resets act late at the ports. ``req_ready`` still reads 1 at
        the next edge, and a reset held read data returns 0x00.
      - medium
-     - Handshake outputs ANDed with their raw reset (``cfg_ack`` also with the
-       cfg side's view of ``rst_n``, finding 27); held read data has no reset
-       and is not reloaded in reset.
+     - Handshake outputs ANDed with their raw reset (``cfg_ack`` with
+       ``cfg_rst_n``; for ``rst_n`` see findings 27 and 28); held read data has
+       no reset and is not reloaded in reset.
      - ``test=reset_clk`` (every handshake output low right after ``rst_n``
        falls; a read caught by the reset returns the value after it),
        ``test=reset_port``, ``test=reset_cfg``
@@ -363,16 +364,41 @@ Register port review (release 1.2)
        clk-domain reset and the pre-reset value of a caught read.
      - high
      - The cfg side has its own view of ``rst_n``, a three-flop synchronizer
-       on ``cfg_clk`` that clears at once. ``cfg_ack`` is gated by it; an
-       acknowledge that the requester has not sampled when the reset arrives
-       is dropped and the access stays pending, so it is performed and
-       answered after the reset. A flag keeps an acknowledged access from
-       being answered again. The clk side performs no access in reset
-       (interface note, section Resets; specification, section Clocks,
-       resets and modes).
+       on ``cfg_clk`` that clears at once. No acknowledge rises while it is
+       asserted, so an access not answered when the reset arrives stays
+       pending and is performed and answered after the reset. The clk side
+       performs no access in reset (interface note, section Resets;
+       specification, section Clocks, resets and modes). How an
+       acknowledge already risen is kept is finding 28.
      - ``test=reset_port`` (ECC_INJECT writes, WAY_ENABLE reads and
        WAY_ENABLE writes at 60 offsets each; a requester that holds
        ``cfg_req`` through a reset after its acknowledge), the bench-wide
        checks of ``cfg_ack`` while ``rst_n`` is low and at the first four
        edges after it, and of one acknowledge an access; fails on the
        unmended port
+   * - 28
+     - ``cfg_clk`` 200 MHz, ``clk`` 900 MHz, a requester whose flops take
+       ``cfg_ack`` and ``cfg_rdata`` through a 1.0 ns path. A read of
+       WAY_ENABLE is acknowledged, and ``rst_n`` falls 0.625 ns before the
+       next ``cfg_clk`` edge. ``rst_n`` withdrew the acknowledge at once, but
+       the requester had taken it, while the port recorded the access as
+       unanswered. The clk side performed the read again after the reset,
+       and its acknowledge answered the requester's next access, a write of
+       ECC_INJECT that was never performed. Every point at which ``rst_n``
+       fell within the path before the next edge failed so.
+     - high
+     - ``rst_n`` no longer forces ``cfg_ack`` low. The acknowledge comes from
+       one flop that changes only at ``cfg_clk`` edges, rises only while the
+       view of ``rst_n`` is released, and stays high until ``cfg_req`` is
+       seen low. The request level falls at the edge after the acknowledge
+       rose, and ``cfg_rdata`` loads on the synchronized acknowledge, so the
+       value that an acknowledge carries is loaded at its own edge (interface
+       note, sections Register port and Resets; specification, section
+       Clocks, resets and modes).
+     - ``test=reset_port`` (requester paths of 0, 1.0, 2.0 and 2.5 ns,
+       ``rst_n`` at 12 offsets across the cycle in which ``cfg_ack`` rose, a
+       WAY_ENABLE read or ECC_INJECT write first, and nothing, a read or a
+       write behind), the bench-wide checks that ``cfg_ack`` and
+       ``cfg_rdata`` change only at ``cfg_clk`` edges and ``cfg_rdata`` never
+       while ``cfg_ack`` is high; fails on the release 1.2 port at all 288
+       points

@@ -49,9 +49,8 @@ Port                   Dir    Width  Clock       Meaning
 ``cfg_ack`` and ``cfg_rdata`` come straight from flops. ``req_ready``,
 ``rsp_valid`` and ``binv_valid`` are also forced low while ``rst_n`` is low, and
 ``cfg_ack`` while ``cfg_rst_n`` is low, so that no transfer completes in the
-cycles before the synchronized reset arrives. ``cfg_ack`` is also forced low
-while ``rst_n`` is low, and it is low at the first four ``cfg_clk`` edges after
-``rst_n`` rises.
+cycles before the synchronized reset arrives. ``rst_n`` does not force
+``cfg_ack`` low. It changes only at ``cfg_clk`` edges (see Resets).
 
 Line address
 ------------
@@ -142,10 +141,14 @@ The registers live in the clk domain. An access is a four-phase handshake on
    ``cfg_ack`` with ``cfg_rdata`` holding the addressed register's value as read
    in the access cycle, before a write takes effect. This holds for writes too.
 3. The requester drops ``cfg_req``.
-4. The slice drops ``cfg_ack`` once the clk side has seen the request fall. The
-   next access may raise ``cfg_req`` after that.
+4. The slice drops ``cfg_ack`` at the first ``cfg_clk`` edge that samples
+   ``cfg_req`` low. The next access may raise ``cfg_req`` after that. The slice
+   starts it once the clk side has dropped its own acknowledge of the last one.
 
-``cfg_rdata`` changes only as ``cfg_ack`` rises. An access takes about six
+``cfg_rdata`` never changes while ``cfg_ack`` is high, and outside a clk-domain
+reset it changes only as ``cfg_ack`` rises. From the fall of ``rst_n`` to the
+third ``cfg_clk`` edge after its rise, it can also change while ``cfg_ack`` is
+low. An access takes about six
 ``cfg_clk`` cycles plus two ``clk`` synchronizer stages each way.
 
 ====  =================  ======  ========================================================
@@ -262,20 +265,25 @@ sets every way pair enabled, clears the counters and STATUS, and reruns the
 initialization walk on every pair (256 cycles). ``req_ready`` and ``binv_valid``
 stay low until the walk ends.
 
-The register port answers nothing while the clk domain is in reset. ``cfg_ack``
-falls as soon as ``rst_n`` falls, and it is low at every ``cfg_clk`` edge while
-``rst_n`` is low and at the first four edges after it rises. An access whose
-acknowledge the requester has not sampled when the reset arrives is performed
-after the reset and answered with the register's value after it, so a read
-caught by the reset returns that value (WAY_ENABLE reads all ones). An
-acknowledge that rose less than a ``cfg_clk`` cycle before ``rst_n`` fell is
-withdrawn unseen, as a pulse shorter than a cycle. ``cfg_rdata`` may then have
-changed with it, and the access is answered again after the reset. A write
-caught by the reset can be performed both before and after it, which is harmless
-because every register write is idempotent. The same holds for an acknowledged
-write whose ``cfg_req`` is still high when the reset arrives, but that access is
-not answered again. A WAY_ENABLE write that lands while the initialization walk
-runs is rejected.
+The register port raises no acknowledge while the clk domain is in reset. Once
+``rst_n`` has fallen, a new acknowledge is seen at the fifth ``cfg_clk`` edge
+after ``rst_n`` rises at the earliest. An acknowledge that had already risen
+when ``rst_n`` fell is not withdrawn. It stays high until the slice has seen
+``cfg_req`` low, as in any access, and ``cfg_rdata`` holds its value meanwhile.
+So the requester and the slice always agree on whether an access was answered,
+whatever the requester's input path and wherever ``rst_n`` falls:
+
+- An access answered before the reset is complete, with the register's value
+  from before the reset. The reset then undoes a write. A reset that ends
+  within a ``cfg_clk`` cycle of the acknowledge can also let the clk side perform
+  the write again after it, which is harmless because every register write is
+  idempotent. The access is not answered again.
+- An access not yet answered when the reset arrives is performed after the reset
+  and answered once, with the register's value after it, so a read caught by the
+  reset returns that value (WAY_ENABLE reads all ones). A write caught by the
+  reset can be performed both before and after it.
+
+A WAY_ENABLE write that lands while the initialization walk runs is rejected.
 
 A cfg-domain reset (``cfg_rst_n`` low) clears the register-port handshake only.
 The way enables, counters and any walk keep going. An access caught by it is

@@ -280,7 +280,7 @@ Clocks, resets and modes
   have a synchronous reset, because ASAP7's scan flops have no asynchronous one.
   The handshake outputs ``req_ready``, ``rsp_valid``, ``binv_valid`` and
   ``cfg_ack`` are ANDed with their raw reset, so they fall as soon as it
-  asserts. ``cfg_ack`` is also ANDed with the cfg side's view of ``rst_n``.
+  asserts (``cfg_ack`` with ``cfg_rst_n``).
 - Each macro's clock passes an ICG whose enable is its pair's clocked state and
   whose test enable is ``scan_en``.
 
@@ -288,15 +288,27 @@ A clk-domain reset alone empties the queues, pipeline, response FIFO and table,
 drops accepted requests, enables every pair and reruns the initialization walk.
 The register values held in the clk domain are reset too. The clk side
 performs no register access in reset, so the held read data keeps its value
-while the cfg side may take it. The cfg side gives no acknowledge while its view
-of the clk-domain reset is asserted, and it drops one that the requester has
-not yet sampled. That access stays pending and is performed again after the
-reset, so a read caught by the reset returns the value after it. The view's
-third flop makes sure that the acknowledge synchronizer has sampled the level
-after the reset cleared it, however short the reset, so no acknowledge from
-before the reset answers an access. A flag remembers an acknowledge that the
-requester has seen, so that a repeated level is never answered. A cfg-domain
-reset alone clears only the cfg side of the handshake.
+while the cfg side may take it.
+
+The register port's acknowledge comes from one flop, ``ack_raised``, which
+changes only at ``cfg_clk`` edges. It rises only while the cfg side's view of
+the clk-domain reset is released, and once risen it stays high until
+``cfg_req`` is seen low, whatever ``rst_n`` does. A requester that takes the
+pin through any path inside its output budget therefore sees the same answer
+that the port has recorded. The request level falls at the edge after the
+acknowledge rose, so the clk side does not perform an answered access again.
+An access not yet answered when ``rst_n`` falls keeps its request level and is
+performed after the reset, so a read caught by the reset returns the value
+after it. The view's third flop makes sure that the acknowledge synchronizer
+has sampled the level after the reset cleared it, however short the reset, so
+no acknowledge from before the reset answers an access. ``clk_ready`` is the
+only register-port signal that ``rst_n`` changes between edges, and only
+``ack_raised`` depends on it. ``cfg_rdata`` loads whenever the synchronized
+acknowledge is up for an unanswered access, also while the view is asserted,
+so the value that an acknowledge carries was loaded at the same edge, from held
+read data that was stable.
+
+A cfg-domain reset alone clears only the cfg side of the handshake.
 
 Crossings
 ---------
@@ -307,7 +319,7 @@ Signal                                     Scheme            Note
 request level, cfg_clk to clk              synchronizer      two flops
 acknowledge level, clk to cfg_clk          synchronizer      two flops
 captured address, write flag and data      qualified         stable while the request level is high
-held read data, clk to cfg_clk             qualified         loaded only outside a clk-domain reset, held while the acknowledge level is high, taken on the synchronized acknowledge while the cfg side's view of the reset is released
+held read data, clk to cfg_clk             qualified         loaded only outside a clk-domain reset, held while the acknowledge level is high, taken on the synchronized acknowledge into ``cfg_rdata``, which answers only at an edge where the cfg side's view of the reset is released
 ``rst_n``, ``cfg_rst_n``                   reset             to their own synchronizers and the output ANDs; ``rst_n`` also to the three-flop synchronizer on ``cfg_clk``
 =========================================  ================  ===================================================
 
@@ -610,11 +622,6 @@ Known weaknesses
   ``clk`` stopped during a short reset, the acknowledge level would not be
   cleared and a read caught by the reset could be answered with the value
   from before it.
-- In the register port, the term ``!req_level`` in the clear of
-  ``ack_raised`` is redundant at the rated clocks: ``clk_ready`` clears at
-  once when ``rst_n`` falls, before ``ack_seen`` can fall while ``req_level``
-  is high, and otherwise ``ack_level`` stays high until the request falls. A
-  mutant that holds the term at 1 cannot be caught by any test.
 - ``last_overwritten`` is only ever set while
   ``last_valid`` is, so the term ``last_overwritten`` in its next state is
   redundant and a mutant that drops it cannot be caught by any test.
@@ -634,13 +641,21 @@ Known weaknesses
   and double errors are specified.
 - The bench's rate figure moves by about 0.005 between seeds, and by a similar
   amount between functionally identical builds of the same seed.
-- The bench's check that ``cfg_ack`` does not fall while ``cfg_req`` is high
-  is off for 1,000 cycles after each clk-domain reset, so it is off through
-  the reset sweeps of ``test=reset_port``, whose points each check their own
-  answer instead. The sweeps also fail if no caught access is answered at the
-  fifth ``cfg_clk`` edge after the release, which the interface does not
-  require, so that the four-edge check is seen to act. The ``clk`` phase at
-  each raised ``cfg_req`` is not set and drifts across a sweep.
+- If ``rst_n`` falls inside the capture window of the ``cfg_clk`` edge at
+  which an acknowledge would rise, ``ack_raised`` can go metastable and
+  ``cfg_ack`` can settle late in that cycle, which takes the settling time
+  from the requester's 2.5 ns. Either settled value leaves the port and the
+  requester in agreement. Zero-delay simulation cannot show this.
+- The reset sweeps of ``test=reset_port`` require each caught access to be
+  answered at the fifth to tenth ``cfg_clk`` edge after the release. The
+  upper bound is the bench's own estimate, not a figure of the interface.
+  The ``clk`` phase at each raised ``cfg_req`` is not set and drifts across a
+  sweep.
+- The requester-path sweep cannot tell a WAY_ENABLE read answered before the
+  reset from one answered after it, since both read all ones. Such a mix-up
+  is still caught through the access behind and the read-back. A write
+  performed again after a reset shorter than a ``cfg_clk`` cycle is not
+  exercised, because every reset in the bench lasts at least 60 ns.
 - The ECO keeps the routed wires, but only after retries. In the release 1.2
   run round 1's first try left 3 violations against kept wires after 19
   minutes of detailed routing, and the second, which also routed the nets of

@@ -438,7 +438,12 @@ if {$route_mode eq "incremental"} {
 } else {
   utl::info FLW 983 "eco: full routing, $total nets to route again (every signal net)"
 }
-global_route -end_incremental
+# Congestion is allowed here, because the detailed router clears a few
+# overflowed gcells of the touched nets and the stage judges its result. In
+# the release 1.3 development run the incremental global route of 145 nets
+# stopped on one unit of overflow on M2 (GRT-0116), and so did the full
+# fallback.
+global_route -end_incremental -allow_congestion
 set kept_wires 0
 set guided 0
 foreach net [$block getNets] {

@@ -22,9 +22,8 @@ module sf_cfg_port (
   logic clk_ready;
   logic ack_seen;
   logic ack_raised;
-  logic answered;
-  logic shown;
   logic start;
+  logic load;
   logic answer;
 
   // CLK-DOMAIN RESET
@@ -52,20 +51,31 @@ module sf_cfg_port (
   );
 
   // HANDSHAKE
-  // An acknowledge is shown only while the clk side is out of reset. One that
-  // the requester has not seen when the reset comes is dropped, and the access
-  // stays pending, so the clk side performs it again after the reset. Once seen
-  // (answered), the access is complete and is not answered again.
-  assign shown = ack_raised && clk_ready;
-  assign start = cfg_rst_sync_n && clk_ready && cfg_req && !req_level && !ack_raised && !answered && !ack_seen;
-  assign answer = cfg_rst_sync_n && clk_ready && req_level && !ack_raised && !answered && ack_seen;
+  // cfg_ack comes from ack_raised alone, which changes only at cfg_clk edges.
+  // An acknowledge rises only while the view of the clk-domain reset is
+  // released. Once risen, it stays high until cfg_req is seen low, whatever
+  // rst_n does, so the requester and the port always agree on whether an
+  // access has been answered. The request level falls at the edge after the
+  // acknowledge rose, so the clk side does not perform an answered access
+  // again. An access not yet answered when the reset comes keeps its request
+  // level, and the clk side performs it after the reset.
+  //
+  // clk_ready is the only signal here that rst_n changes between edges, and
+  // only ack_raised depends on it. cfg_rdata loads whenever the synchronized
+  // acknowledge is up for an unanswered access, so the value that an
+  // acknowledge carries was loaded at the edge where it rose, from held data
+  // that does not change while the clk side's acknowledge level is high or
+  // while the clk domain is in reset.
+  assign start = cfg_rst_sync_n && clk_ready && cfg_req && !req_level && !ack_raised && !ack_seen;
+  assign load = cfg_rst_sync_n && req_level && !ack_raised && ack_seen;
+  assign answer = load && clk_ready;
 
   always_ff @(posedge cfg_clk) begin
     if (!cfg_rst_sync_n)
       req_level <= 1'b0;
     else if (start)
       req_level <= 1'b1;
-    else if (answered && !cfg_req)
+    else if (ack_raised)
       req_level <= 1'b0;
   end
 
@@ -74,18 +84,11 @@ module sf_cfg_port (
       ack_raised <= 1'b0;
     else if (answer)
       ack_raised <= 1'b1;
-    else if (!clk_ready || (!req_level && !ack_seen))
+    else if (!cfg_req)
       ack_raised <= 1'b0;
   end
 
-  always_ff @(posedge cfg_clk) begin
-    if (!cfg_rst_sync_n || (!req_level && !ack_seen))
-      answered <= 1'b0;
-    else if (shown)
-      answered <= 1'b1;
-  end
-
-  assign cfg_ack = ack_raised && clk_ready && cfg_rst_n;
+  assign cfg_ack = ack_raised && cfg_rst_n;
 
   // CAPTURE REGISTERS
   always_ff @(posedge cfg_clk) begin
@@ -97,7 +100,7 @@ module sf_cfg_port (
   end
 
   always_ff @(posedge cfg_clk) begin
-    if (answer)
+    if (load)
       cfg_rdata <= hold_rdata;
   end
 

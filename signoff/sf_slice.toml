@@ -52,7 +52,7 @@ reason = "the raw cfg_clk-domain reset into its reset synchronizer"
 scheme = "qualified"
 from = ["u_regs.hold_rdata"]
 to = ["u_cfg_port.cfg_rdata"]
-reason = "read data loaded only in an access outside a clk-domain reset and held while the acknowledge level is high, taken when the synchronized acknowledge arrives while the cfg side's view of the clk-domain reset is released"
+reason = "read data loaded only in an access outside a clk-domain reset and held while the acknowledge level is high, taken into cfg_rdata while the synchronized acknowledge is up for an unanswered access; cfg_ack rises with it only at an edge at which the cfg side's view of the clk-domain reset is released, so the synchronized acknowledge is that access's own and the data is stable"
 
 [[crossing]]
 scheme = "qualified"
