@@ -32,7 +32,7 @@ package sf_slice_bench;
   localparam int PAIR_DISABLED = 3;
   localparam int PAIR_INITIALIZING = 4;
 
-  localparam int CYCLE_LIMIT = 200000;
+  localparam int CYCLE_LIMIT = 260000;      // test=reset_port takes about 252,000
   localparam int FILL_DELAY = 200;          // home-node fill latency in the fill-order tests
   localparam int STEP_BOUND = 60;           // cycles a drain step may wait, the specification's 256 x 60
   localparam int DRAIN_IDLE_LIMIT = 2000;   // way-pair drain with no requests
@@ -48,11 +48,38 @@ package sf_slice_bench;
   localparam int RESET_HOLD = 120;
   localparam int CAUGHT_ANSWER_LIMIT = 400; // clk cycles from the rst_n release to the answer of a caught access
   localparam logic [31:0] SWEEP_INJECT = 32'h0000_2b1d;
-  localparam int RELEASE_EDGES = 4;         // cfg_clk edges after the rst_n release with cfg_ack still low
+  localparam int RELEASE_EDGES = 4;         // cfg_clk edges after the rst_n release with no new acknowledge
+  localparam int WINDOW_EDGES = 3;          // last edge after the release at which cfg_rdata may change with cfg_ack low
+  localparam int DROP_EDGES = 1;            // edges that sample cfg_req low before cfg_ack must be seen low
   localparam real CFG_PERIOD = 5.0;         // ns, as the register clock below
   localparam int HOLD_EDGES = 40;           // cfg_clk edges that a slow requester keeps cfg_req high after cfg_ack
   localparam int HOLD_POINTS = 6;
   localparam logic [31:0] HOLD_INJECT = 32'h0000_1e0c;
+
+  // A caught access may start once the port's view of the reset has released
+  // at the third edge after the rst_n release. The access then takes six
+  // cfg_clk cycles plus two clk synchronizer stages each way, under seven
+  // cycles, so its cfg_ack is seen by edge 10.
+  localparam int ANSWER_EDGES = 10;
+
+  // REQUESTER INPUT PATH
+  localparam int PATHS = 4;
+  localparam int PATH_OFFSETS = 12;         // rst_n offsets after the cfg_ack rise, mid-step, 0.208 to 4.792 ns
+  localparam real PATH_STEP = CFG_PERIOD / PATH_OFFSETS;
+  localparam int PATH_HOLD = 54;            // clk cycles, 60 ns
+  localparam int BEHIND_NONE = 0;
+  localparam int BEHIND_READ = 1;
+  localparam int BEHIND_WRITE = 2;
+  localparam logic [31:0] PATH_PRESET = 32'h0000_1a05;
+  localparam logic [31:0] PATH_WRITE = 32'h0001_2c31;
+  localparam logic [31:0] PATH_BEHIND = 32'h0000_0e27;
+
+  // HELD LINES AT THE QUEUE HEAD
+  localparam int HELD_ACK = 40;             // clk cycles from each transfer to its acknowledge
+  localparam int HEAD_REACH = 24;           // an unblocked lookup answers within two row holds and its own six cycles
+  localparam int HEAD_EMPTY = 0;            // alone into an empty queue
+  localparam int HEAD_ADVANCING = 1;        // behind a lookup of another set that issues at once
+  localparam int HEAD_BEHIND = 2;           // behind two lookups of its own set, the second waiting for the row
 
   typedef struct packed {
     logic        req_ready;
@@ -166,13 +193,12 @@ package sf_slice_bench;
     bit          after_reset = 1'b0;
     int          first_ready = -1;
     int          first_accept = -1;
-    int          fall_check_from = 0;
     int          reset_edges = 0;       // cfg_clk edges checked with rst_n low
     int          reset_release = 0;     // clk cycle of the last rst_n release
     realtime     reset_fell_at = 0;
     realtime     reset_rose_at = 0;
-    logic        edge_rst_n = 1'b0;     // rst_n at the last cfg_clk edge
-    int          release_edges = 0;     // cfg_clk edges with rst_n high since it was last low
+    int          release_edges = 0;     // cfg_clk edges with rst_n high since it last rose
+    bit          edge_window = 1'b0;    // cfg_rdata may change with cfg_ack low after the last cfg_clk edge
     realtime     cfg_edge_at = 0;
 
     // REGISTER PORT
@@ -185,10 +211,15 @@ package sf_slice_bench;
     int          register_phase = 0;
     bit          cfg_abort = 1'b0;
     bit          cfg_aborted = 1'b0;
+    bit          command_queued = 1'b0; // raised as soon as the current access ends
+    logic        queued_write = 1'b0;
+    logic [3:0]  queued_address = '0;
+    logic [31:0] queued_data = '0;
     int          cfg_raised = 0;        // clk cycle at which cfg_req rose
     int          cfg_acked = 0;         // clk cycle at which cfg_ack was seen
     realtime     cfg_raised_at = 0;
     realtime     cfg_acked_at = 0;
+    realtime     cfg_ack_rose_at = 0;   // pin rise of the acknowledge that the requester took
     int          acked_edge = 0;        // release_edges when cfg_ack was seen
     int          ack_rises = 0;         // rises of cfg_ack seen in the current access
     int          cfg_hold = 0;          // cfg_clk edges to keep cfg_req high after cfg_ack
@@ -202,9 +233,21 @@ package sf_slice_bench;
     int          acked_ready_low = 0;
     logic        last_cfg_ack = 1'b0;
     logic [31:0] last_cfg_rdata = '0;
+    logic        last_cfg_req = 1'b0;   // cfg_req as sampled at the last cfg_clk edge
+    int          req_low_edges = 0;     // cfg_clk edges in a row that sampled cfg_req low
+    realtime     cfg_path = 0;          // requester input path for cfg_ack and cfg_rdata
+    realtime     pin_times[$];          // cfg_ack and cfg_rdata changes, for the input path
+    logic [32:0] pin_values[$];
+    realtime     ack_rose_at = 0;
+    bit          keep_log = 1'b0;
+    realtime     rise_log[$];           // every cfg_ack rise at the pin
+    logic [31:0] answer_log[$];         // value taken by each completed access
+    realtime     answer_rose[$];
     int          cfg_quiet = 2;
     bit          access_done = 1'b0;
     int          earliest_answer = NEVER; // fewest cfg_clk edges from an rst_n release to a caught access's cfg_ack
+    int          latest_answer = 0;
+    int          held_answers = 0;      // acknowledges that rose before rst_n fell and were seen while it was low
     logic [31:0] caught = '0;
 
     // WAY PAIRS
@@ -234,8 +277,36 @@ package sf_slice_bench;
     logic [33:0]      tally_next[SETS][$];
     int               tally_count[2][WAYS];
 
+    // cfg_ack and cfg_rdata come from cfg_clk flops, so outside a cfg-domain
+    // reset they change only in the time step of a cfg_clk edge.
     function void observe(outputs_t outputs);
+      if (outputs.cfg_ack !== seen.cfg_ack || outputs.cfg_rdata !== seen.cfg_rdata) begin
+        if (cfg_checking && port.cfg_rst_n && $realtime != cfg_edge_at)
+          fail($sformatf("cfg_ack %b to %b, cfg_rdata %h to %h at %0.3f ns, between cfg_clk edges (last at %0.3f ns)",
+                         seen.cfg_ack, outputs.cfg_ack, seen.cfg_rdata, outputs.cfg_rdata, $realtime, cfg_edge_at));
+        if (outputs.cfg_ack === 1'b1 && seen.cfg_ack !== 1'b1) begin
+          ack_rose_at = $realtime;
+          if (keep_log)
+            rise_log.push_back($realtime);
+        end
+        pin_times.push_back($realtime);
+        pin_values.push_back({outputs.cfg_ack, outputs.cfg_rdata});
+        while (pin_times.size() > 1 && pin_times[1] <= $realtime - 2 * CFG_PERIOD) begin
+          void'(pin_times.pop_front());
+          void'(pin_values.pop_front());
+        end
+      end
       seen = outputs;
+    endfunction
+
+    // cfg_ack and cfg_rdata as the requester's flops hold them at this edge
+    function logic [32:0] held_pins();
+      if (cfg_path == 0 || pin_times.size() == 0)
+        return {seen.cfg_ack, seen.cfg_rdata};
+      for (int i = pin_times.size() - 1; i >= 0; i--)
+        if (pin_times[i] <= $realtime - cfg_path)
+          return pin_values[i];
+      return pin_values[0];
     endfunction
 
     function new(virtual sf_bench_port port);
@@ -616,36 +687,52 @@ package sf_slice_bench;
 
     // REGISTER PORT
     function void cfg_edge(outputs_t before_edge);
-      logic rst_n = port.rst_n;
-      bit   withdrawn;
+      logic        rst_n = port.rst_n;
+      logic        sampled_req = register_drive.cfg_req;
+      realtime     previous_edge = cfg_edge_at;
+      logic [32:0] held;
+      bit          rose;
+      bit          fresh;
       seen = before_edge;
       cfg_edge_at = $realtime;
       if (!rst_n)
         release_edges = 0;
+      else if (reset_rose_at > previous_edge)
+        release_edges = 1;
       else if (release_edges < NEVER)
         release_edges++;
+      req_low_edges = sampled_req ? 0 : req_low_edges + 1;
 
-      // An acknowledge that rose less than a cycle before rst_n fell is withdrawn
-      // unseen, and cfg_rdata may have loaded with it.
-      withdrawn = !rst_n && edge_rst_n;
+      // A rise seen here happened at the last edge. It is a new acknowledge if
+      // that edge came after rst_n fell.
+      rose = seen.cfg_ack && !last_cfg_ack;
+      fresh = rose && previous_edge > reset_fell_at;
       if (!port.cfg_rst_n) begin
         if (cfg_checking && seen.cfg_ack !== 1'b0)
           fail("cfg_ack is high while cfg_rst_n is low");
         cfg_quiet = 2;
       end else if (cfg_checking) begin
-        if (seen.cfg_ack && !last_cfg_ack && !register_drive.cfg_req)
-          fail("cfg_ack rose while cfg_req was low");
-        if (!seen.cfg_ack && last_cfg_ack && register_drive.cfg_req && cycle > fall_check_from)
+        if (rose && (!last_cfg_req || !sampled_req))
+          fail($sformatf("cfg_ack rose while cfg_req was low (cfg_req %b at the edge, %b after it)", last_cfg_req,
+                         sampled_req));
+        if (!seen.cfg_ack && last_cfg_ack && last_cfg_req)
           fail("cfg_ack fell while cfg_req was still high");
-        if (cfg_quiet == 0 && !(seen.cfg_ack && !last_cfg_ack) && !withdrawn && seen.cfg_rdata !== last_cfg_rdata)
-          fail($sformatf("cfg_rdata changed from %h to %h outside the rise of an acknowledge", last_cfg_rdata, seen.cfg_rdata));
-        if (!rst_n) begin
+        if (seen.cfg_ack && req_low_edges > DROP_EDGES)
+          fail($sformatf("cfg_ack is still high after %0d cfg_clk edges sampled cfg_req low", req_low_edges - 1));
+        if (cfg_quiet == 0 && seen.cfg_rdata !== last_cfg_rdata) begin
+          if (last_cfg_ack)
+            fail($sformatf("cfg_rdata changed from %h to %h while cfg_ack was high", last_cfg_rdata, seen.cfg_rdata));
+          else if (!rose && !edge_window)
+            fail($sformatf("cfg_rdata changed from %h to %h outside the rise of an acknowledge and the rst_n window",
+                           last_cfg_rdata, seen.cfg_rdata));
+        end
+        if (!rst_n)
           reset_edges++;
-          if (seen.cfg_ack !== 1'b0)
-            fail("cfg_ack is high while rst_n is low");
-        end else if (release_edges <= RELEASE_EDGES && seen.cfg_ack !== 1'b0)
-          fail($sformatf("cfg_ack is high at cfg_clk edge %0d after the rst_n release", release_edges));
-        if (register_phase != 0 && seen.cfg_ack && !last_cfg_ack) begin
+        if (fresh && !rst_n)
+          fail("a new cfg_ack is seen while rst_n is low");
+        else if (fresh && release_edges <= RELEASE_EDGES)
+          fail($sformatf("a new cfg_ack is seen at cfg_clk edge %0d after the rst_n release", release_edges));
+        if (register_phase != 0 && rose) begin
           ack_rises++;
           if (ack_rises > 1)
             fail($sformatf("cfg_ack rose again in an access to word %0d that the requester had seen acknowledged",
@@ -656,9 +743,11 @@ package sf_slice_bench;
       end
       last_cfg_ack = seen.cfg_ack;
       last_cfg_rdata = seen.cfg_rdata;
-      edge_rst_n = rst_n;
+      last_cfg_req = sampled_req;
+      edge_window = $realtime >= reset_fell_at && (!rst_n || release_edges <= WINDOW_EDGES);
 
       // four-phase requester
+      held = held_pins();
       if (cfg_abort) begin
         register_drive.cfg_req = 1'b0;
         if (register_phase != 0 || command_pending) begin
@@ -666,25 +755,17 @@ package sf_slice_bench;
           command_done = 1'b1;
         end
         command_pending = 1'b0;
+        command_queued = 1'b0;
         register_phase = 0;
       end else
         case (register_phase)
-          0: if (command_pending) begin
-               register_drive = {1'b1, command_write, command_address, command_data};
-               command_pending = 1'b0;
-               cfg_aborted = 1'b0;
-               cfg_raised = cycle;
-               cfg_raised_at = $realtime;
-               ack_rises = 0;
-               raised_accepted = accepted_total;
-               raised_offered = offered_total;
-               raised_ready_low = ready_low_total;
-               register_phase = 1;
-             end
-          1: if (seen.cfg_ack) begin
-               command_value = seen.cfg_rdata;
+          0: if (command_pending)
+               raise_command();
+          1: if (held[32]) begin
+               command_value = held[31:0];
                cfg_acked = cycle;
                cfg_acked_at = $realtime;
+               cfg_ack_rose_at = ack_rose_at;
                acked_edge = release_edges;
                acked_accepted = accepted_total;
                acked_offered = offered_total;
@@ -704,11 +785,36 @@ package sf_slice_bench;
                  register_phase = 2;
                end
              end
-          default: if (!seen.cfg_ack) begin
+          default: if (!held[32]) begin
                register_phase = 0;
                command_done = 1'b1;
+               if (keep_log) begin
+                 answer_log.push_back(command_value);
+                 answer_rose.push_back(cfg_ack_rose_at);
+               end
+               if (command_queued) begin
+                 command_write = queued_write;
+                 command_address = queued_address;
+                 command_data = queued_data;
+                 command_queued = 1'b0;
+                 command_pending = 1'b1;
+                 raise_command();
+               end
              end
         endcase
+    endfunction
+
+    function void raise_command();
+      register_drive = {1'b1, command_write, command_address, command_data};
+      command_pending = 1'b0;
+      cfg_aborted = 1'b0;
+      cfg_raised = cycle;
+      cfg_raised_at = $realtime;
+      ack_rises = 0;
+      raised_accepted = accepted_total;
+      raised_offered = offered_total;
+      raised_ready_low = ready_low_total;
+      register_phase = 1;
     endfunction
 
     task cfg_access(input logic write, input logic [3:0] address, input logic [31:0] data,
@@ -946,15 +1052,18 @@ package sf_slice_bench;
       int released;
       bit written = 1'b0;
       logic [33:0] stale[$];
+      logic ack_before = seen.cfg_ack;
       if (announce)
         $display("NOTE rst_n falls at cycle %0d with req_ready %b rsp_valid %b binv_valid %b", cycle, seen.req_ready,
                  seen.rsp_valid, seen.binv_valid);
       port.rst_n = 1'b0;
       reset_fell_at = $realtime;
       #0.01;
-      if (seen.req_ready !== 1'b0 || seen.rsp_valid !== 1'b0 || seen.binv_valid !== 1'b0 || seen.cfg_ack !== 1'b0)
-        fail($sformatf("right after rst_n fell: req_ready %b rsp_valid %b binv_valid %b cfg_ack %b", seen.req_ready,
-                       seen.rsp_valid, seen.binv_valid, seen.cfg_ack));
+      if (seen.req_ready !== 1'b0 || seen.rsp_valid !== 1'b0 || seen.binv_valid !== 1'b0)
+        fail($sformatf("right after rst_n fell: req_ready %b rsp_valid %b binv_valid %b", seen.req_ready,
+                       seen.rsp_valid, seen.binv_valid));
+      if (seen.cfg_ack !== ack_before && cfg_edge_at < reset_fell_at)
+        fail($sformatf("cfg_ack went from %b to %b as rst_n fell between cfg_clk edges", ack_before, seen.cfg_ack));
 
       // The home node cancels its acknowledges and the clusters give up every line.
       model.unacknowledged_lines(stale);
@@ -969,7 +1078,6 @@ package sf_slice_bench;
       binv_waiting = 1'b0;
       strays_seen = 0;
       forget_pairs();
-      fall_check_from = cycle + 1000;
       repeat (hold) @(negedge port.clk);
       if (model.held_lines() != 0 || model.unacknowledged() != 0 || ack_due.size() != 0)
         fail("integration rule broken: lines held or back-invalidations unacknowledged at the rst_n release");
@@ -1026,10 +1134,12 @@ package sf_slice_bench;
     task start_run();
       port.rst_n = 1'b0;
       port.cfg_rst_n = 1'b0;
+      reset_fell_at = $realtime;
       forget_pairs();
       repeat (10) @(negedge port.clk);
       port.cfg_rst_n = 1'b1;
       port.rst_n = 1'b1;
+      reset_rose_at = $realtime;
       checking = 1'b1;
       @(negedge port.cfg_clk);
       cfg_checking = 1'b1;
@@ -1954,6 +2064,7 @@ package sf_slice_bench;
         end
       end
       settle();
+      held_line_heads();
       ack_low = 4;
       ack_high = 24;
 
@@ -2014,6 +2125,87 @@ package sf_slice_bench;
       stream = STREAM_MIXED;
       repeat (200) @(negedge port.clk);
       settle();
+    endtask
+
+    // A lookup of a line that is in the back-invalidation table reaches its
+    // queue head after the line entered the table, and must wait there for the
+    // acknowledge. The ring's first index after a reset is not specified, so
+    // each bank and placement takes TABLE_DEPTH victims in a row, one of them
+    // in every entry.
+    task held_line_heads();
+      string places[3] = '{"into an empty queue", "behind a lookup that issues at once",
+                           "behind a lookup that waits for its row"};
+      ack_low = HELD_ACK;
+      ack_high = HELD_ACK;
+      ready_mode = READY_ALWAYS;
+      for (int bank = 0; bank < 2; bank++)
+        for (int place = HEAD_EMPTY; place <= HEAD_BEHIND; place++) begin
+          int set = empty_set(bank, ROWS);
+          int other = empty_set(bank, ROWS);
+          int errors = model.errors;
+          logic [33:0] lines[WAYS];
+          while (other == set)
+            other = empty_set(bank, ROWS);
+
+          // full set
+          foreach (lines[i]) begin
+            lines[i] = line(set, fresh_tag());
+            void'(send(lines[i], READ_UNIQUE, 2'(i)));
+          end
+          wait_quiet();
+
+          for (int round = 0; round < TABLE_DEPTH; round++) begin
+            int transfers_before = transfers;
+            logic [33:0] newcomer = line(set, fresh_tag());
+            logic [33:0] victim;
+            int way = -1;
+            int held;
+            int sent;
+            int acknowledged;
+
+            // victim into the table
+            void'(send(newcomer, READ_UNIQUE, 2'd0));
+            wait_transfer(transfers_before);
+            victim = last_transfer;
+            foreach (lines[i])
+              if (lines[i] == victim)
+                way = i;
+            if (transfers != transfers_before + 1 || way < 0) begin
+              fail($sformatf("a miss into full set %0d gave %0d back-invalidations, the first of %h, not one of the set's lines",
+                             set, transfers - transfers_before, victim));
+              wait_quiet();
+              break;
+            end
+            lines[way] = newcomer;
+
+            // lookup of the held line, placed in its queue
+            case (place)
+              HEAD_ADVANCING:
+                void'(send(line(other, fresh_tag()), LOOKUP, 2'd1));
+              HEAD_BEHIND: begin
+                void'(send(lines[(way + 1) % WAYS], LOOKUP, 2'd1));
+                void'(send(lines[(way + 2) % WAYS], LOOKUP, 2'd1));
+              end
+              default: ;
+            endcase
+            held = send(victim, LOOKUP, 2'd2);
+            wait_answer(held);
+            model.invalidation_cycles(victim, sent, acknowledged);
+
+            // The head may issue at the acknowledge's own edge at the earliest.
+            if (acknowledged < 0 || tickets[held].answered < acknowledged + 5 || tickets[held].answer.hit)
+              fail($sformatf("bank %0d, round %0d, %s: lookup of the held %h taken at cycle %0d and answered at cycle %0d with %s, transfer at cycle %0d, acknowledge at %0d",
+                             bank, round, places[place], victim, tickets[held].accepted, tickets[held].answered,
+                             answer_text(tickets[held].answer), sent, acknowledged));
+            else if (tickets[held].accepted + HEAD_REACH >= acknowledged)
+              fail($sformatf("bank %0d, round %0d, %s: lookup of the held %h taken at cycle %0d, too close to the acknowledge at cycle %0d to show a wait",
+                             bank, round, places[place], victim, tickets[held].accepted, acknowledged));
+            wait_quiet();
+          end
+          settle();
+          $display("NOTE held lines at the head of bank %0d, %s: %0d victims, %0d errors", bank, places[place],
+                   TABLE_DEPTH, model.errors - errors);
+        end
     endtask
 
     function int empty_set(int bank, int rows);
@@ -2249,8 +2441,8 @@ package sf_slice_bench;
 
     // REGISTER PORT ACROSS A CLK-DOMAIN RESET
     // One access raised at a cfg_clk edge on an idle slice, with rst_n asserted
-    // offset ns after cfg_req rose. Place tells when the requester saw cfg_ack:
-    // 0 before rst_n fell, 1 while it was low, 2 after its release.
+    // offset ns after cfg_req rose. Place tells when cfg_ack rose: 0 before
+    // rst_n fell, 1 while it was low, 2 after its release.
     task caught_access(input logic write, input logic [3:0] address, input logic [31:0] data, input real offset,
                        output logic [31:0] value, output int place, output string timing);
       realtime raised;
@@ -2278,29 +2470,32 @@ package sf_slice_bench;
       if (cfg_raised_at != raised)
         fail($sformatf("cfg_req rose at %0.3f ns, not at the cfg_clk edge at %0.3f ns", cfg_raised_at, raised));
       value = caught;
-      if (cfg_acked_at < reset_fell_at)
+      if (cfg_ack_rose_at < reset_fell_at)
         place = 0;
-      else if (cfg_acked_at < reset_rose_at)
+      else if (cfg_ack_rose_at < reset_rose_at)
         place = 1;
       else
         place = 2;
-      if (place == 2 && acked_edge < earliest_answer)
-        earliest_answer = acked_edge;
-      timing = $sformatf("cfg_req rose at %0.3f ns, rst_n fell at %0.3f ns and rose at %0.3f ns, cfg_ack seen at %0.3f ns",
-                         cfg_raised_at, reset_fell_at, reset_rose_at, cfg_acked_at);
+      if (place == 0 && cfg_acked_at > reset_fell_at)
+        held_answers++;
+      timing = $sformatf("cfg_req rose at %0.3f ns, rst_n fell at %0.3f ns and rose at %0.3f ns, cfg_ack rose at %0.3f ns and was seen at %0.3f ns",
+                         cfg_raised_at, reset_fell_at, reset_rose_at, cfg_ack_rose_at, cfg_acked_at);
       timing = $sformatf("%s (cycle %0d), req_ready rose at cycle %0d", timing, cfg_acked, first_ready);
+      if (place == 2) begin
+        if (acked_edge < earliest_answer)
+          earliest_answer = acked_edge;
+        if (acked_edge > latest_answer)
+          latest_answer = acked_edge;
+        if (acked_edge <= RELEASE_EDGES || acked_edge > ANSWER_EDGES)
+          fail($sformatf("the access to word %0d caught by rst_n %0.2f ns after cfg_req was seen answered at cfg_clk edge %0d after the release, outside edges %0d to %0d: %s",
+                         address, offset, acked_edge, RELEASE_EDGES + 1, ANSWER_EDGES, timing));
+      end
     endtask
 
     function void sweep_summary(string sweep, int places[3], int failed, int edges);
-      $display("NOTE reset sweep of %s: %0d points at 0 to %0.2f ns after cfg_req, answered %0d after the release, %0d while rst_n was low and %0d before it fell, %0d failed, %0d cfg_clk edges checked with rst_n low, earliest answer seen at cfg_clk edge %0d after the release",
-               sweep, RESET_POINTS, (RESET_POINTS - 1) * RESET_STEP, places[2], places[1], places[0], failed,
-               reset_edges - edges, earliest_answer);
-
-      // The release check only tells a port that leaves reset one edge early if
-      // some access is answered as soon as the port allows.
-      if (earliest_answer != RELEASE_EDGES + 1)
-        fail($sformatf("the reset sweep of %s answered no caught access at cfg_clk edge %0d after the release",
-                       sweep, RELEASE_EDGES + 1));
+      $display("NOTE reset sweep of %s: %0d points at 0 to %0.2f ns after cfg_req, cfg_ack rose %0d times after the release, %0d while rst_n was low and %0d before it fell (%0d of them seen while it was low), %0d failed, %0d cfg_clk edges checked with rst_n low, answers seen at cfg_clk edges %0d to %0d after the release",
+               sweep, RESET_POINTS, (RESET_POINTS - 1) * RESET_STEP, places[2], places[1], places[0], held_answers,
+               failed, reset_edges - edges, earliest_answer, latest_answer);
       if (places[1] + places[2] == 0)
         fail($sformatf("the reset sweep of %s caught no access", sweep));
       if (reset_edges == edges)
@@ -2313,6 +2508,8 @@ package sf_slice_bench;
       int failed = 0;
       int edges = reset_edges;
       earliest_answer = NEVER;
+      latest_answer = 0;
+      held_answers = 0;
       for (int point = 0; point < RESET_POINTS; point++) begin
         real offset;
         int errors;
@@ -2330,7 +2527,7 @@ package sf_slice_bench;
                          previous));
 
         // performed after the reset
-        expected = place == 0 ? 32'h0 : SWEEP_INJECT;
+        expected = place == 2 ? SWEEP_INJECT : 32'h0;
         settle();
         read_register(ECC_INJECT, value);
         if (value !== expected)
@@ -2352,6 +2549,8 @@ package sf_slice_bench;
       int failed = 0;
       int edges = reset_edges;
       earliest_answer = NEVER;
+      latest_answer = 0;
+      held_answers = 0;
       for (int point = 0; point < RESET_POINTS; point++) begin
         real offset;
         int errors;
@@ -2366,7 +2565,7 @@ package sf_slice_bench;
         drained = 32'(enables);
         caught_access(1'b0, WAY_ENABLE, 32'h0, offset, value, place, timing);
         places[place]++;
-        expected = place == 0 ? drained : 32'(ALL_PAIRS);
+        expected = place == 2 ? 32'(ALL_PAIRS) : drained;
         if (value !== expected)
           fail($sformatf("WAY_ENABLE read caught by rst_n %0.2f ns after cfg_req returned %h, expected %h", offset,
                          value, expected));
@@ -2386,6 +2585,8 @@ package sf_slice_bench;
       int failed = 0;
       int edges = reset_edges;
       earliest_answer = NEVER;
+      latest_answer = 0;
+      held_answers = 0;
       for (int point = 0; point < RESET_POINTS; point++) begin
         real offset;
         int errors;
@@ -2504,6 +2705,115 @@ package sf_slice_bench;
       sweep_enable_writes();
       sweep_held(1'b1);
       sweep_held(1'b0);
+    endtask
+
+    // REQUESTER INPUT PATH ACROSS A CLK-DOMAIN RESET
+    // rst_n falls offset ns after the edge at which the first access's cfg_ack
+    // rose. The access behind it is raised at the edge at which the requester
+    // takes cfg_ack low. The first access is answered before the reset, which
+    // undoes a write, and the one behind it is answered after the reset.
+    task path_point(input real offset, input bit first_write, input int behind, output string timing);
+      int accesses = behind == BEHIND_NONE ? 1 : 2;
+      int late = 0;
+      int waited = 0;
+      logic [31:0] previous;
+      logic [31:0] expected[2];
+      settle();
+      write_register(ECC_INJECT, PATH_PRESET, previous);
+
+      // first access and the one behind it
+      @(negedge port.cfg_clk);
+      rise_log.delete();
+      answer_log.delete();
+      answer_rose.delete();
+      keep_log = 1'b1;
+      command_write = first_write;
+      command_address = first_write ? ECC_INJECT : WAY_ENABLE;
+      command_data = first_write ? PATH_WRITE : 32'h0;
+      expected[0] = first_write ? PATH_PRESET : 32'(ALL_PAIRS);
+      queued_write = behind == BEHIND_WRITE;
+      queued_address = first_write && behind == BEHIND_READ ? WAY_ENABLE : ECC_INJECT;
+      queued_data = behind == BEHIND_WRITE ? PATH_BEHIND : 32'h0;
+      expected[1] = queued_address == WAY_ENABLE ? 32'(ALL_PAIRS) : 32'h0;
+      command_queued = behind != BEHIND_NONE;
+      command_done = 1'b0;
+      command_pending = 1'b1;
+      do begin
+        @(posedge port.cfg_clk);
+        #0.001;
+        if (++waited > 40) begin
+          fail($sformatf("no cfg_ack for the access to word %0d", command_address));
+          finish_run();
+        end
+      end while (rise_log.size() == 0);
+      #(rise_log[0] + offset - $realtime);
+      clk_reset(PATH_HOLD, 1'b0, 1'b0);
+
+      // A port that lost track of the handshake is cleared with a cfg-domain
+      // reset, so that the remaining points still run.
+      waited = 0;
+      while (answer_log.size() < accesses || register_phase != 0 || command_pending) begin
+        @(negedge port.cfg_clk);
+        if (++waited > 200) begin
+          fail($sformatf("%0d of %0d accesses completed their handshake", answer_log.size(), accesses));
+          cfg_reset(3);
+          break;
+        end
+      end
+      repeat (2) @(negedge port.cfg_clk);
+      keep_log = 1'b0;
+      timing = $sformatf("cfg_ack rose at %0.3f ns, rst_n fell at %0.3f ns and rose at %0.3f ns", rise_log[0],
+                         reset_fell_at, reset_rose_at);
+      foreach (rise_log[i])
+        if (rise_log[i] > reset_fell_at)
+          late++;
+      timing = $sformatf("%s, %0d later rises of cfg_ack", timing, late);
+
+      // answers
+      if (rise_log.size() != accesses)
+        fail($sformatf("cfg_ack rose %0d times for %0d accesses", rise_log.size(), accesses));
+      if (behind == BEHIND_NONE && late != 0)
+        fail($sformatf("cfg_ack rose %0d times after the reset with no access waiting", late));
+      foreach (answer_log[i])
+        if (i < accesses && answer_log[i] !== expected[i])
+          fail($sformatf("access %0d of %0d took %h, expected %h (cfg_ack taken rose at %0.3f ns)", i + 1, accesses,
+                         answer_log[i], expected[i], answer_rose[i]));
+      expect_register(ECC_INJECT, behind == BEHIND_WRITE ? PATH_BEHIND : 32'h0);
+    endtask
+
+    // A run that has already started begins the sweep with a clk-domain reset
+    task test_reset_path(bit started = 1'b0);
+      real paths[PATHS] = '{0.0, 1.0, 2.0, 2.5};
+      string kinds[3] = '{"nothing", "read", "write"};
+      int points = 0;
+      int failed = 0;
+      if (started) begin
+        settle();
+        clk_reset(RESET_HOLD, 1'b0, 1'b0);
+        settle();
+        check_reset_registers();
+      end else
+        start_run();
+      for (int path = 0; path < PATHS; path++) begin
+        cfg_path = paths[path];
+        for (int first = 0; first < 2; first++)
+          for (int behind = BEHIND_NONE; behind <= BEHIND_WRITE; behind++)
+            for (int point = 0; point < PATH_OFFSETS; point++) begin
+              real offset = (point + 0.5) * PATH_STEP;
+              int errors = model.errors;
+              string timing;
+              path_point(offset, first[0], behind, timing);
+              points++;
+              if (model.errors != errors) begin
+                failed++;
+                $display("NOTE input path %0.1f ns, %s first, %s behind, rst_n %0.4f ns after the cfg_ack rise: %s",
+                         paths[path], kinds[first + 1], kinds[behind], offset, timing);
+              end
+            end
+      end
+      cfg_path = 0;
+      $display("NOTE input path sweep: %0d points, paths 0 to %0.1f ns, rst_n %0.3f to %0.3f ns after the cfg_ack rise, %0d failed",
+               points, paths[PATHS - 1], 0.5 * PATH_STEP, (PATH_OFFSETS - 0.5) * PATH_STEP, failed);
     endtask
 
     // CFG-DOMAIN RESET
@@ -2640,6 +2950,7 @@ package sf_slice_bench;
         port.slice_id = $urandom_range(3, 0);
       model = new(port.slice_id);
       void'($value$plusargs("watch=%d", model.watched_set));
+      void'($value$plusargs("errors=%d", model.error_limit));
       if (!hsiao_sound())
         fail("Hsiao columns are not the ones of the specification");
       case (test_name)
@@ -2651,7 +2962,11 @@ package sf_slice_bench;
         "hazards":      test_hazards();
         "backpressure": test_backpressure();
         "reset_clk":    test_reset_clk();
-        "reset_port":   test_reset_port();
+        "reset_port":   begin
+                          test_reset_port();
+                          test_reset_path(1'b1);
+                        end
+        "reset_path":   test_reset_path();
         "reset_cfg":    test_reset_cfg();
         "random":       test_random();
         default:        fail($sformatf("unknown test %s", test_name));
