@@ -52,7 +52,9 @@ clearable with an overwritten bit (design review, finding 26), and the register
 port's handling of a clk-domain reset was mended (finding 27). The second needs
 flops with an asynchronous clear, which no spare group holds, so release 1.2 is
 laid out anew from the changed RTL. Release 1.1.1 stays buildable from its own
-commit.
+commit. Release 1.3 changes the register port again, so that an acknowledge
+once risen is held until ``cfg_req`` falls (finding 28), and is laid out anew
+from that RTL with release 1.2's flow.
 
 - Line address bits 1:0 select the slice, bit 2 the bank, bits 10:3 the row and
   bits 33:11 are the tag.
@@ -487,7 +489,7 @@ levels of both trees (``clkbuf_0`` to ``clkbuf_2``), 11 in all, take the route
 preparation's ``clock_trunk`` rule, double spacing on M4 to M7 at minimum width,
 because the layers' width tables allow no wider wire. Three root nets of the
 tree builder (``cfg_clk`` among them) keep its own double-spacing rule. In
-release 1.2 their wires lie on M2 to M5, and two of them reach M6. The detailed
+release 1.3 their wires lie on M2 to M5, and six of them reach M6. The detailed
 router and the ECO's incremental routing route them to their rules and end with
 no violation. The sign-off routing and DRC checks hold them to the deck's own
 spacing, not the doubled one.
@@ -625,16 +627,15 @@ Known weaknesses
 - ``last_overwritten`` is only ever set while
   ``last_valid`` is, so the term ``last_overwritten`` in its next state is
   redundant and a mutant that drops it cannot be caught by any test.
-- Hold at the fast corner has +14.0 ps of slack from the nearest input port
-  (``cfg_wdata[8]``, input delay 0) and +14.1 ps between registers in
-  release 1.2. Flat timing at a top level can
+- Hold at the fast corner has +13.8 ps of slack from the nearest input port
+  (``req_addr[32]``) and +14.0 ps between registers in release 1.3. Flat timing at a top level can
   read hold inside a block 4 to 6 ps worse than the block alone, which the
   +10 ps that the block keeps on every hold path at FF is for. The ECO gets
   there in two rounds, the second on the parasitics of the first's routing,
   with the input budgets referenced at the fast corner as sign-off references
   them (run record "Hold after the ECO's routing, and the release 1.1.1
   run"). The ECO's hold figures are the flow's own; sign-off's are the judge.
-  Setup at the slow corner has +38.4 ps in release 1.2, after 151 cells were
+  Setup at the slow corner has +33.4 ps in release 1.3, after 194 cells were
   swapped to SLVT on the routed database; the swap stage stops once no
   endpoint is under 30 ps.
 - The Hsiao code miscorrects about half of all triple-bit errors. Only single
@@ -656,12 +657,15 @@ Known weaknesses
   is still caught through the access behind and the read-back. A write
   performed again after a reset shorter than a ``cfg_clk`` cycle is not
   exercised, because every reset in the bench lasts at least 60 ns.
-- The ECO keeps the routed wires, but only after retries. In the release 1.2
-  run round 1's first try left 3 violations against kept wires after 19
-  minutes of detailed routing, and the second, which also routed the nets of
-  those markers again, routed clean. Round 2 routed clean on its first try.
-  The stage took 56 minutes. In release 1.1.1 round 1 needed three tries
-  (one stopped on a pin without an access point, DRT-1231) and round 2 two.
+- The ECO keeps the routed wires, but only after retries. In the release 1.3
+  run each round's first try left violations against kept wires (8 after 17
+  minutes of detailed routing, then 4), and each second try, which also routed
+  the nets of those markers again, routed clean. The stage took about 70
+  minutes. Its incremental global route allows congestion, because it stopped
+  on one unit of overflow on M2 in a development run of the release 1.3 RTL,
+  so the detailed router and the stage's violation count are the only judges
+  of the rerouted nets. In release 1.2 round 1 needed two tries and round 2
+  one.
 - To raise the input budgets' hold to sign-off's reference at the fast corner,
   the ECO and swap stages reference the inputs' minimum delays again with
   ``-add_delay``. OpenSTA keeps one reference pin for a port's delays of one

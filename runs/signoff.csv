@@ -1,22 +1,22 @@
 name,figure,value
-sf_slice,bench_drain_idle_cycles,1062
-sf_slice,bench_drain_loaded_cycles,8339
+sf_slice,bench_drain_idle_cycles,1066
+sf_slice,bench_drain_loaded_cycles,8303
 sf_slice,bench_idle_latency_cycles,6
-sf_slice,bench_init_requests_per_cycle,0.9958
-sf_slice,bench_requests_per_cycle,0.996
-sf_slice,cell_area_um2,8148.18
+sf_slice,bench_init_requests_per_cycle,0.9988
+sf_slice,bench_requests_per_cycle,0.9976
+sf_slice,cell_area_um2,8149.93
 sf_slice,core_area_um2,26583
 sf_slice,die_area_um2,27970.9
 sf_slice,excepted_endpoints,812
 sf_slice,exceptions,10
-sf_slice,hold_slack_ns,0.014027
+sf_slice,hold_slack_ns,0.013842
 sf_slice,max_delays_ns,16.111
 sf_slice,period_ns,1.111
-sf_slice,power_mw,81.8565
-sf_slice,setup_slack_ns,0.038381
-sf_slice,synth_cells,56509
-sf_slice,timed_endpoints,32438
-sf_slice,wire_length_um,415768
+sf_slice,power_mw,82.0658
+sf_slice,setup_slack_ns,0.033432
+sf_slice,synth_cells,56044
+sf_slice,timed_endpoints,32434
+sf_slice,wire_length_um,402143
 sf_slice_eco,bench_drain_idle_cycles,1062
 sf_slice_eco,bench_drain_loaded_cycles,8339
 sf_slice_eco,bench_idle_latency_cycles,6

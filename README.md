@@ -10,7 +10,7 @@ plan was withdrawn.
 
 ![routed layout](runs/sf_slice_routed.png)
 
-**Status: release 1.2, signed off.** Release 1.2 is commit **6641a05**. Its
+**Status: release 1.3, signed off.** Release 1.3 is commit **019ff13**. Its
 `make signoff SIGNOFF_ARGS=--record`, run in a clean clone that started with an
 empty build folder, gave SIGNOFF PASS from `signoff run` (version 1.6d) with 28
 checks passed, the `die_area_um2` goal of the fixed outline among them (lock,
@@ -20,38 +20,38 @@ compared with that record, also gave SIGNOFF PASS, with 29 checks passed
 (record 20 of 20) and nothing open, and `make views` passed with the model
 comparison and pin-order check. The lock, which a clone outside the project's
 own folder cannot see, was compared in a run of its own from the checkout
-(`--only lock`) and passed. Release 1.2 makes ECC_LAST clearable and mends the
-register port's handling of a clk-domain reset, and the block was laid out anew
-for it (section "Release 1.2"). The commits after 6641a05 add documents and
-records only.
+(`--only lock`) and passed. Release 1.3 keeps a register-port acknowledge high
+through a clk-domain reset until `cfg_req` falls, an interface change, and the
+block was laid out anew for it (section "Release 1.3"). The commits after
+019ff13 add documents and records only.
 
 ## Targets and results
 
 Routed timing is extracted. The macro has a typical timing view only, so every
-figure through it is an estimate. The figures are those of release 1.2
-(`make signoff` of 6641a05, release record "Release 1.2").
+figure through it is an estimate. The figures are those of release 1.3
+(`make signoff` of 019ff13, release record "Release 1.3").
 
 | Target (requirements) | Limit | Measured | Source |
 |---|---|---|---|
-| Clock | 900 MHz at SS, 0.63 V, 100 C | setup and hold met in both modes at every corner: worst setup +38.4 ps (func, SS), worst hold +14.0 ps (FF, from `cfg_wdata[8]`), +14.1 ps between registers | `signoff` slack and its FF hold report |
+| Clock | 900 MHz at SS, 0.63 V, 100 C | setup and hold met in both modes at every corner: worst setup +33.4 ps (func, SS), worst hold +13.8 ps (FF, from `req_addr[32]`), +14.0 ps between registers | `signoff` slack and its FF hold report |
 | Lookup latency, uncontended | at most 7 cycles | 6 cycles | bench `test=idle` |
-| Request rate, sustained workload with a drain | at least 0.99 a cycle | 0.996 | bench `test=workload` |
-| Drain with no requests | at most 2,000 cycles | 1,062 | bench `test=drain_idle` |
-| Drain under the sustained workload | at most 20,000 cycles | 8,339 | bench `test=workload` |
-| Cells | about 47,000 (limit 94,000) | 56,509 synthesized, 51,139 without buffers and ties; 60,213 placed, 567 of them spare cells | `signoff` size, structure |
+| Request rate, sustained workload with a drain | at least 0.99 a cycle | 0.998 | bench `test=workload` |
+| Drain with no requests | at most 2,000 cycles | 1,066 | bench `test=drain_idle` |
+| Drain under the sustained workload | at most 20,000 cycles | 8,303 | bench `test=workload` |
+| Cells | about 47,000 (limit 94,000) | 56,044 synthesized, 50,644 without buffers and ties; 59,820 placed, 567 of them spare cells | `signoff` size, structure |
 | Ways | 10 to 14 | 10 (nearest 47,000 cells) | synthesis at 10, 12 and 14 ways |
-| Outline | rectangle 1.4:1 at 53%; die area at most 27,971 um2 (locked limits) | fixed in the flow (`DIE_AREA`, `CORE_AREA`): die 197.127 x 141.893 um, 27,970.9 um2; core 193.050 x 137.700 um (1.40:1), 53.1% of it filled by the synthesized netlist | `signoff` goals, floorplan check |
+| Outline | rectangle 1.4:1 at 53%; die area at most 27,971 um2 (locked limits) | fixed in the flow (`DIE_AREA`, `CORE_AREA`): die 197.127 x 141.893 um, 27,970.9 um2; core 193.050 x 137.700 um (1.40:1), 53.2% of it filled by the synthesized netlist | `signoff` goals, floorplan check |
 | Pins | edges as given | every interface on its edge, contiguous, in the interface list's order, every bus from bit 0 up; every signal pin on one buffer within 4.0 um | floorplan check, views check |
-| Line and branch coverage | at least 90% | 100% and 99.2% | `signoff` coverage |
-| Mutants caught | 85% of all, 70% of control | 29 of 30 (the survivor is a redundant term of the register port, specification, section Known weaknesses), and 20 of 20 control mutants, with one more proved equivalent by `signoff` | `signoff` mutants |
-| Clock insertion and skew, SRAM pins included | 350 ps, 80 ps | 296.3 ps and 76.0 ps, extracted | clock report on the final database |
-| SLVT share | at most 25% | 2.0% (1,223 of 60,138 cells) | clock report on the final database |
-| Static IR drop | 2% a rail | 1.20% VDD (8.4 mV), 1.15% VSS (8.1 mV) | `signoff` ir |
-| Slew and capacitance | Liberty's 320 ps and 23 fF | 0 pins over; worst 292 ps (FF) and 13.1 fF (FF) | `signoff` electrical |
+| Line and branch coverage | at least 90% | 99.8% and 98.8% (one case arm of the table's room count not reached, see "Open or listed") | `signoff` coverage |
+| Mutants caught | 85% of all, 70% of control | 30 of 30, and 19 of 20 control mutants (the survivor is the walk-slot term that `make mutant-equivalence` proves equal to the RTL) | `signoff` mutants |
+| Clock insertion and skew, SRAM pins included | 350 ps, 80 ps | 296.2 ps and 64.7 ps, extracted | clock report on the final database |
+| SLVT share | at most 25% | 2.2% (1,330 of 59,745 cells) | clock report on the final database |
+| Static IR drop | 2% a rail | 1.20% VDD (8.4 mV), 1.15% VSS (8.0 mV) | `signoff` ir |
+| Slew and capacitance | Liberty's 320 ps and 23 fF | 0 pins over; worst 286 ps (SS) and 14.4 fF (FF) | `signoff` electrical |
 | DRC, LVS | clean | pass (DRC on a sample of windows, stock-rule markers aside; LVS traces metal to the cells' pins, no device deck in the kit) | `signoff` drc, lvs |
 | Antennas | clean | N/A, the kit has no antenna rules | `signoff` antenna |
-| Power on the workload | reported | 81.9 mW at TT, 55.8 mW of it the macros at 3 mW each (estimate) | `signoff` power |
-| Hand-off views | GDS, LEF, netlist, SPEF, SDC by mode, Liberty at slow and fast | all written; the four timing models are no more optimistic than the block's own timing (worst excess 0.0 ps), every signal input at most 1.36 fF, pins in order; the views check passed | `make views` |
+| Power on the workload | reported | 82.1 mW at TT, 55.8 mW of it the macros at 3 mW each (estimate) | `signoff` power |
+| Hand-off views | GDS, LEF, netlist, SPEF, SDC by mode, Liberty at slow and fast | all written; the four timing models are no more optimistic than the block's own timing (worst excess 0.0 ps), every signal input at most 1.24 fF, pins in order; the views check passed | `make views` |
 
 ## What is closed and what is open
 
@@ -65,7 +65,7 @@ Closed at this commit:
 - Two Murphi models of the message protocol and of the bank pipeline
   (`make model`), with a failing variant for each rule they guard.
 - RTL of every unit at full size, ten ways, frozen but for the two changes of
-  release 1.2; a self-checking bench with a transaction-level reference model,
+  release 1.2 and the register-port change of release 1.3; a self-checking bench with a transaction-level reference model,
   and every run passes with the figures above.
 - The flow to GDS on the fixed outline, with the project's own pin plan, port
   buffers, floorplan, grid, scan, spare cells, clock, ECO and threshold-voltage
@@ -90,30 +90,36 @@ Closed at this commit:
 Open or listed:
 
 - Nothing is listed in `signoff/pending`.
-- The ECO keeps the routed wires, but only after retries. In the release 1.2
-  run its first round took two tries (the first left 3 violations against
-  kept wires) and its second round one; the stage took 56 minutes. Each later
-  try routes the named nets again.
-- Hold at FF is +14.0 ps, from `cfg_wdata[8]`, and +14.1 ps between
+- The ECO keeps the routed wires, but only after retries. In the release 1.3
+  run each of its two rounds took two tries (the first tries left 8 and 4
+  violations against kept wires); the stage took about 70 minutes. Each later
+  try routes the named nets again. Its incremental global route now allows
+  congestion, so the detailed router alone resolves the few overflowed gcells.
+- Hold at FF is +13.8 ps, from `req_addr[32]`, and +14.0 ps between
   registers. The top still has to leave its own 4 to 6 ps for flat timing
   inside the +10 ps that the block keeps.
-- Setup (+38.4 ps), skew (76.0 ps) and static IR drop (1.20%) have less margin
-  than in release 1.1.1 (+43.8 ps, 69.8 ps, 1.02%), all inside their limits;
-  the new placement and tree of release 1.2 are the cause (release record
-  "Release 1.2").
+- Setup (+33.4 ps) has 5.0 ps less margin than in release 1.2 (+38.4 ps), and
+  hold at FF 0.2 ps less; both are inside their limits. Skew improved from
+  76.0 to 64.7 ps. The new placement and tree of release 1.3 are the cause,
+  and the swap stage stops once no endpoint is under 30 ps (release record
+  "Release 1.3").
+- Coverage fell from 100% of lines and 99.2% of branches to 99.8% and 98.8%:
+  the arm of the table's room count for four entries taken in one cycle
+  (`rtl/sf_binv_table.sv`, the `default` of `case (take_sum)`) is no longer
+  reached. Release 1.2's bench reached it; which run did, and why none does
+  now that the register port's timing and the bench have changed, was not
+  traced. No directed test reaches it yet.
 - To read hold at sign-off's reference, the ECO and swap stages also move the
   inputs' maximum delays to that register, so they read input setup better
   than sign-off does (5.8 ps on `req_addr[13]`). They repair no setup.
-- The bench does not kill one mutant of the register port (the term
-  `!req_level` in the clear of `ack_raised` held at 1). The term is redundant
-  at the rated clocks, so no test can catch it; the `signoff` mutants check
-  left it a survivor (29 of 30, against a bar of 26).
 - The bench does not kill one control mutant of the walk's slot logic in bank 1
   (`'!walk_first[c]'` held at 1). `make mutant-equivalence` proves it equal to
   the RTL at every output and register. The `signoff` mutants check proved it
-  equivalent in the release 1.1 and 1.1.1 runs (20 of 20 control mutants
-  caught, one more proved equivalent), and again in release 1.2; sign-off
-  runs before release 1.0 left it a survivor.
+  equivalent in the release 1.1, 1.1.1 and 1.2 runs and in the `make ci` run
+  of 019ff13 (20 of 20 control mutants caught, one more proved equivalent),
+  but left it a survivor in the release 1.3 run (19 of 20, against a bar of
+  14). Why its proof did not close in that run was not traced; sign-off runs
+  before release 1.0 also left it a survivor.
 - The views check compares the models with block figures that the same
   session measures, and only `make model-derate-probe` measures four ports
   independently. The models carry the block's derates, so a top that derates
@@ -121,10 +127,84 @@ Open or listed:
 - The 63 spare flops are on no scan chain, and their clocks are tied low.
 - Figures through the macro rest on its typical-only timing view and on 3 mW a
   macro, so they are estimates. DRC runs on a sample of 60 of 300 windows (two
-  more draws, `--seed 2` and `3`, passed on the release 1.2 database), LVS
+  more draws, `--seed 2` and `3`, passed on the release 1.3 database), LVS
   traces metal only (the kit has no device deck), and the kit has no antenna
   rules. The other known weaknesses are listed in the specification (section
   "Known weaknesses").
+
+## Release 1.3
+
+Release 1.3 is commit **019ff13**. Its figures come from `make signoff
+SIGNOFF_ARGS=--record` of 019ff13 in a clean clone whose build folder started
+empty, on eight threads, then `signoff run signoff/sf_slice.toml --release`
+and `make views` on the same database (release record "Release 1.3"). The
+documents and records that describe the release were committed after it. The
+targets and the locked limits are those of release 1.0.
+
+What changed:
+
+- The register port under a clk-domain reset, for a requester that takes
+  `cfg_ack` through a path inside its 2.5 ns output budget (design review,
+  finding 28). `rst_n` used to force `cfg_ack` low at once, so such a
+  requester could take an acknowledge that the port then recorded as
+  unanswered. The clk side performed the access again after the reset, and
+  its acknowledge answered the requester's next access: a write behind it was
+  lost, and a read behind it returned another register's value. Now `cfg_ack`
+  comes from one flop that changes only at `cfg_clk` edges. It rises only
+  while the port's view of `rst_n` is released, and once risen it stays high
+  until `cfg_req` is seen low, whatever `rst_n` does. The request level falls
+  at the edge after the acknowledge rose, and `cfg_rdata` loads with the
+  synchronized acknowledge. Interface change: `rst_n` no longer forces
+  `cfg_ack` low, `cfg_ack` falls at the first edge that samples `cfg_req` low,
+  and `cfg_rdata` can change while `cfg_ack` is low from the fall of `rst_n`
+  to the third `cfg_clk` edge after its rise (interface note, sections
+  Register port and Resets). What release 1.2's mend gave is kept: no new
+  acknowledge is seen before the fifth `cfg_clk` edge after the release, an
+  access not yet answered is performed and answered after the reset, the held
+  read data is never loaded for an answer while it changes, and no
+  acknowledge from before a reset, however short, answers an access after it.
+  Release 1.2's reset sweeps still pass, with their checks tightened.
+- The bench checks that `cfg_ack` and `cfg_rdata` change only at `cfg_clk`
+  edges, and the `test=reset_port` run sweeps requester paths of 0 to 2.5 ns
+  against `rst_n` at 12 offsets of the acknowledge's cycle, with nothing, a
+  read or a write behind (288 points, all failing on the release 1.2 port).
+  The hazards run now sends a lookup of a held line into every table entry of
+  both banks; the mutants check drew a mutant from the changed RTL that the
+  bench had let survive, and it is caught now.
+- The ECO's incremental global route allows congestion, since in a
+  development run of this RTL it stopped on one unit of overflow on M2. The
+  block was laid out anew from the changed RTL with release 1.2's flow
+  otherwise; every mask changes.
+
+| Figure | Release 1.2 (6641a05) | Release 1.3 (019ff13) | Cause of the change |
+|---|---|---|---|
+| Verdict | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks | |
+| Worst setup, func SS | +38.4 ps (`binv_ack` to the table's acknowledge pointer) | +33.4 ps (`binv_ready` to `u_binv_table.out_addr[29]`) | new placement; the swap stage stops once no endpoint is under 30 ps (194 cells swapped) |
+| Worst hold, FF | +14.0 ps (`cfg_wdata[8]`) | +13.8 ps (`req_addr[32]`) | the ECO repairs to 14 ps by the flow's timing, and its second round ended at 13.8 ps, which sign-off reads too |
+| Least register-to-register hold, FF | +14.1 ps | +14.0 ps | |
+| Worst hold, SS | +37.5 ps | +35.9 ps | |
+| ECO | round 1 on its second try, round 2 on its first | both rounds on their second try | new placement |
+| Cells synthesized, placed | 56,509, 60,213 | 56,044, 59,820 | changed RTL (one flop and the answered logic fewer), new placement |
+| Clock insertion, skew | 296.3 ps, 76.0 ps | 296.2 ps, 64.7 ps | new tree |
+| SLVT share | 2.0% (151 cells swapped) | 2.2% (194 cells swapped) | |
+| Static IR drop | 1.20% VDD, 1.15% VSS | 1.20% VDD, 1.15% VSS | the peak is again at a leaf clock buffer on x 48.06 um (`clkbuf_6_21__f_clk_regs`, y 109 um) |
+| Worst slew, capacitance | 292 ps, 13.1 fF | 286 ps, 14.4 fF | new placement |
+| Power on the workload, TT | 81.9 mW | 82.1 mW | |
+| Request rate, loaded drain, idle drain | 0.996, 8,339, 1,062 cycles | 0.998, 8,303, 1,066 cycles | the register-port handshake that starts and polls the drains ends sooner; not traced further |
+| Coverage | 100%, 99.2% | 99.8%, 98.8% | one case arm of the table's room count no longer reached (see "Open or listed") |
+| Mutants | 29 of 30; 20 of 20, one more proved equivalent | 30 of 30; 19 of 20 | the register-port survivor is gone with its term, and the mutant drawn from the new RTL that survived at first is caught by the new hazards test; the check did not prove the walk-slot mutant in this run |
+| Largest model optimism against the block | 0.0 ps | 0.0 ps | |
+| Largest signal input, slow model | 1.36 fF | 1.24 fF | |
+| Clock inputs, slow model | 9.87 fF (`clk`), 3.43 fF (`cfg_clk`) | 9.92 fF, 4.39 fF | new tree; not traced further |
+
+Setup and hold at FF give up margin against release 1.2, each inside its
+limit, for the causes in the table, and so does coverage. The spare groups
+are all unused again (63 complete groups, the farthest free point 14.4 um
+from one). Scan chains hold 1,090, 1,089 (five), 1,090 and 56 flops.
+
+What stays open is listed above and in the specification's known weaknesses.
+The hand-over items are those of release 1.1, with the views written from the
+release 1.3 database. Release 1.2 stays buildable from 6641a05.
 
 ## Release 1.2
 
