@@ -198,5 +198,6 @@ Not run or not closed
 - A write performed again after a reset shorter than a ``cfg_clk`` cycle, and
   a reset that falls inside the capture window of an acknowledge's edge, are
   not simulated (specification, section Known weaknesses).
-- CI was not run on the commits after 019ff13, which add documents and
-  records only.
+- CI also passed on a clean clone of 7c04d34 (829 s), the commit that adds
+  this record and the release's documents; later commits change records only
+  and were not run in CI.
