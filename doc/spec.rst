@@ -477,7 +477,7 @@ group. Spares that a fix has taken are listed in the check and are exempt
 from the tie, output and dont_touch rules. After a fix the check also reports
 how far the farthest free point lies from a complete unused group.
 
-Release 1.2 is laid out anew, so every spare group is complete and unused.
+Release 1.3 is laid out anew, so every spare group is complete and unused.
 
 Clocking
 --------

@@ -50,7 +50,7 @@ figure through it is an estimate. The figures are those of release 1.3
 | Slew and capacitance | Liberty's 320 ps and 23 fF | 0 pins over; worst 286 ps (SS) and 14.4 fF (FF) | `signoff` electrical |
 | DRC, LVS | clean | pass (DRC on a sample of windows, stock-rule markers aside; LVS traces metal to the cells' pins, no device deck in the kit) | `signoff` drc, lvs |
 | Antennas | clean | N/A, the kit has no antenna rules | `signoff` antenna |
-| Power on the workload | reported | 82.1 mW at TT, 55.8 mW of it the macros at 3 mW each (estimate) | `signoff` power |
+| Power on the workload | reported | 82.1 mW at TT, 55.8 mW of it the macros (estimate): 25.8 mW from their typical view and the specification's 3 mW each on top | `signoff` power |
 | Hand-off views | GDS, LEF, netlist, SPEF, SDC by mode, Liberty at slow and fast | all written; the four timing models are no more optimistic than the block's own timing (worst excess 0.0 ps), every signal input at most 1.24 fF, pins in order; the views check passed | `make views` |
 
 ## What is closed and what is open
@@ -125,6 +125,10 @@ Open or listed:
   independently. The models carry the block's derates, so a top that derates
   the block's instance counts them twice (pessimistic).
 - The 63 spare flops are on no scan chain, and their clocks are tied low.
+- The macros' share of the power adds the specification's 3 mW a macro to the
+  access power that their typical view already gives (25.8 mW for the ten),
+  so it may count that power twice. The power and IR drop figures are
+  pessimistic there.
 - Figures through the macro rest on its typical-only timing view and on 3 mW a
   macro, so they are estimates. DRC runs on a sample of 60 of 300 windows (two
   more draws, `--seed 2` and `3`, passed on the release 1.3 database), LVS
