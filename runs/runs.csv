@@ -33,3 +33,6 @@ hold_trials_1_1_database,5_4_eco,4.5,,7.2,,,,1 router violation,26583,,,ECO hold
 release_1_1_1_signoff,6_final,43.8,0.0,14.0,0,,,0 judged (31757 stock-rule markers),26583,8139.7,57.5,make signoff of 258d621 in a clean clone with an empty build folder on eight threads (136 min); ECO in two hold rounds: round 1 incremental on try 3 (157 nets routed again) and round 2 on try 2 (12 endpoint buffers; 38 nets routed again); 133 cells swapped to SLVT; SIGNOFF PASS with 28 checks passed and the die_area_um2 goal; release 1.1.1
 release_1_2_candidate_patch,6_final,43.8,0.0,14.0,0,,,0 judged (31761 stock-rule markers),26583,8139.7,57.5,make signoff SIGNOFF_ARGS=--record of the release 1.2 tree in this session's build folder (not a clean clone): base 258d621 by its own make (resumed once after a dry run wrote its later stamps); patch of eco/ecc_last.tcl from spare groups c0_r4 and c1_r4 routed on its fourth development try with the clock trunks' rules lifted (0 violations); masks M1 to M6 changed; SIGNOFF PASS with 30 checks passed; not the release
 release_1_2_signoff,6_final,38.4,0.0,14.0,0,,,0 judged (31846 stock-rule markers),26583,8148.2,57.5,make signoff SIGNOFF_ARGS=--record of 6641a05 in a clean clone with an empty build folder on eight threads (146 min); RTL with ECC_LAST clearable and the register port mended for a clk-domain reset laid out anew; ECO round 1 incremental on try 2 (80 nets routed again) and round 2 on try 1 (7 endpoint buffers; 28 nets); 151 cells swapped to SLVT; SIGNOFF PASS with 28 checks passed and the die_area_um2 goal; --release SIGNOFF PASS with 29 (record 20 of 20); release 1.2
+release_1_3_signoff,6_final,33.4,0.0,13.8,0,,,0 judged,26583,8149.9,57.5,make signoff SIGNOFF_ARGS=--record of 019ff13 in a clean clone with an empty build folder on eight threads (150 min); register-port RTL laid out anew; ECO round 1 on try 2 (27 hold buffers) and round 2 on try 2 (29 endpoint buffers); 194 cells swapped to SLVT; SIGNOFF PASS with 28 checks passed and the die_area_um2 goal; --release SIGNOFF PASS with 29 (record 20 of 20); release 1.3; stock-rule marker count not kept from this run (30868 in the rerun of 5511ec6)
+rerun_5511ec6_signoff,6_final,33.4,0.0,13.8,0,,,0 judged (30868 stock-rule markers),26583,8149.9,57.5,make signoff SIGNOFF_ARGS=--record of 5511ec6 (no build input changed from 019ff13) in a clean clone with an empty build folder on eight threads (about 165 min); ECO rounds on their second tries as in release 1.3; SIGNOFF PASS with 28 checks passed; runs/signoff.csv and both pictures byte for byte as release 1.3's; the database that the integration notes' release 1.3 figures were read from
+release_1_3_1_signoff,6_final,33.4,0.0,13.8,0,,,0 judged (30868 stock-rule markers),26583,8149.9,57.5,make signoff SIGNOFF_ARGS=--record of 058c2df (integration notes only changed from 019ff13) in a clean clone with an empty build folder on eight threads (173 min); SIGNOFF PASS with 28 checks passed and the die_area_um2 goal; runs/signoff.csv pictures and worst paths byte for byte as release 1.3's; --release SIGNOFF PASS with 29 (record 20 of 20); release 1.3.1

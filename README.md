@@ -10,26 +10,26 @@ plan was withdrawn.
 
 ![routed layout](runs/sf_slice_routed.png)
 
-**Status: release 1.3, signed off.** Release 1.3 is commit **019ff13**. Its
-`make signoff SIGNOFF_ARGS=--record`, run in a clean clone that started with an
-empty build folder, gave SIGNOFF PASS from `signoff run` (version 1.6d) with 28
-checks passed, the `die_area_um2` goal of the fixed outline among them (lock,
-frozen, antenna, rebuilt, levels and record not applicable), and every one of
-the project's own scripts passed. `signoff run --release` on the same database,
-compared with that record, also gave SIGNOFF PASS, with 29 checks passed
-(record 20 of 20) and nothing open, and `make views` passed with the model
-comparison and pin-order check. The lock, which a clone outside the project's
-own folder cannot see, was compared in a run of its own from the checkout
-(`--only lock`) and passed. Release 1.3 keeps a register-port acknowledge high
-through a clk-domain reset until `cfg_req` falls, an interface change, and the
-block was laid out anew for it (section "Release 1.3"). The commits after
-019ff13 add documents and records only.
+**Status: release 1.3.1, signed off.** Release 1.3.1 is commit **058c2df**.
+It corrects the integration notes and changes no input of the build, so its
+design and database are release 1.3's (019ff13). Its `make signoff
+SIGNOFF_ARGS=--record`, run in a clean clone that started with an empty build
+folder, gave SIGNOFF PASS from `signoff run` (version 1.6d) with 28 checks
+passed, the `die_area_um2` goal of the fixed outline among them (lock, frozen,
+antenna, rebuilt, levels and record not applicable), and every one of the
+project's own scripts passed. `signoff run --release` on the same database, compared with that record, also gave SIGNOFF PASS, with 29 checks passed (record 20 of 20) and nothing open, and `make views` passed with the
+model comparison and pin-order check. The lock, which a clone outside the
+project's own folder cannot see, was compared in a run of its own from the
+checkout (`--only lock`) and passed. Every figure of that run equals release
+1.3's (section "Release 1.3.1"). The commits after 058c2df add documents and
+records only.
 
 ## Targets and results
 
 Routed timing is extracted. The macro has a typical timing view only, so every
-figure through it is an estimate. The figures are those of release 1.3
-(`make signoff` of 019ff13, release record "Release 1.3").
+figure through it is an estimate. The figures are those of release 1.3.1
+(`make signoff` of 058c2df, release record "Release 1.3.1"), which equal
+release 1.3's (`make signoff` of 019ff13).
 
 | Target (requirements) | Limit | Measured | Source |
 |---|---|---|---|
@@ -135,6 +135,52 @@ Open or listed:
   traces metal only (the kit has no device deck), and the kit has no antenna
   rules. The other known weaknesses are listed in the specification (section
   "Known weaknesses").
+
+## Release 1.3.1
+
+Release 1.3.1 is commit **058c2df**. It changes the integration notes alone,
+so that every figure in them is true of the release 1.3 database: the notes
+still gave figures of release 1.2 and earlier under the heading of the release
+1.3 run. One of them would have failed every good part at scan test. They gave
+scan chain 7 as 57 flops returning inverted data, where it holds 56 flops and
+returns its data as shifted in. The design, its constraints and flow, and the
+targets and locked limits are those of release 1.3.
+
+- Corrected: the scan chain table, the scan flop count (7,681) and the shift
+  mode's slack, the worst hold and setup paths, the logic levels of the budget
+  table, the scan ports' model constraints, power (82.1 mW), the drop of each
+  rail (8.39 mV and 8.02 mV), the SPEF's wire capacitance (72.34 pF), the DRC
+  and LVS counts, the model area and the spare groups' state (all 63 complete
+  and unused). The views check's failing cases were run again on the release
+  1.3 views, and their counts replace release 1.0's.
+- Made explicit: the reference register of each corner and the two means the
+  budgets can be read against (262.1 ps midway, 280.2 ps late, at SS), the
+  rising and falling clock tree paths of the models, and which figures of the
+  timing-model method are release 1.0's.
+- The macros' 55.8 mW is 25.8 mW from their typical view plus the
+  specification's 3 mW a macro, which may count their access power twice.
+  The targets table says so, and the weakness is listed above.
+- The figures that the release 1.3 record does not keep were read from a
+  clean `make signoff` of 5511ec6 and `make views` on its database, which
+  reproduced the release 1.3 run's `runs/signoff.csv`, pictures, worst paths
+  and generated tables exactly.
+
+| Figure | Release 1.3 (019ff13) | Release 1.3.1 (058c2df) |
+|---|---|---|
+| Verdict | SIGNOFF PASS, 28 checks; `--release` 29 | SIGNOFF PASS, 28 checks; `--release` 29 |
+| Worst setup, func SS; hold at FF | +33.4 ps; +13.8 ps | +33.4 ps; +13.8 ps |
+| Clock insertion, skew; SLVT share | 296.2 ps, 64.7 ps; 2.2% | 296.2 ps, 64.7 ps; 2.2% |
+| Static IR drop; power | 1.20% and 1.15%; 82.1 mW | 1.20% and 1.15%; 82.1 mW |
+| Coverage; mutants | 99.8% and 98.8%; 30 of 30, 19 of 20 | 99.8% and 98.8%; 30 of 30, 19 of 20 |
+| Views | passed, worst excess 0.0 ps, largest input 1.24 fF | passed, the same check lines |
+| `runs/signoff.csv`, pictures, worst paths | | byte for byte as release 1.3's |
+
+The release 1.3.1 run took 173 minutes on eight threads. Of the 103 figures in
+the `signoff` report only the RTL simulation's time differs from the rerun of
+5511ec6 (release record "Release 1.3.1").
+
+Release 1.3 stays buildable from 019ff13, and 058c2df builds the same
+database.
 
 ## Release 1.3
 
